@@ -1,0 +1,142 @@
+Interface
+=========
+
+All ports are synchronous to the clock in the table, except the two resets. Inputs are sampled on
+the rising edge.
+
+Ports
+-----
+
+==================  =====  ========  ==========================================================
+port                dir    clock     function
+==================  =====  ========  ==========================================================
+clk                 in               core clock, 115 MHz
+rst_n               in     async     core reset, active low, asserted asynchronously
+sym_valid           in     clk       a symbol step is offered
+sym_ready           out    clk       the block takes the step offered
+sym_first           in     clk       the step offered is step 1 of a frame
+sym_data[5:0]       in     clk       soft symbols, bits 2:0 ``y1`` (G1) and bits 5:3 ``y2`` (G2)
+m_axis_tdata[7:0]   out    clk       decoded data byte, first bit of the frame in bit 7
+m_axis_tvalid       out    clk       a byte is offered
+m_axis_tready       in     clk       the receiver takes the byte offered
+m_axis_tlast        out    clk       last byte of the frame
+m_axis_tuser[6:0]   out    clk       bit 0 pass flag, bits 5:1 rank, bit 6 first byte of the frame
+ring_clk            in               register ring clock, 20 MHz, asynchronous to ``clk``
+ring_rst_n          in     async     ring reset, active low, asserted asynchronously
+ring_in             in     ring_clk  serial data into the ring
+ring_out            out    ring_clk  serial data out of the ring, bit 0 of the shift register
+ring_shift          in     ring_clk  shift the ring by one bit
+ring_capture        in     ring_clk  load the shift register from the registers
+ring_update         in     ring_clk  load the configuration from the shift register
+scan_mode           in               test mode, low in functional operation
+scan_en             in               scan shift enable, low in functional operation
+scan_in[4:0]        in     both      scan chain inputs, chain 4 in ``ring_clk``
+scan_out[4:0]       out    both      scan chain outputs, chain 4 in ``ring_clk``
+==================  =====  ========  ==========================================================
+
+A transfer takes place on a rising edge of ``clk`` where valid and ready are both high. Both
+streams follow AXI4-Stream rules: a source never waits for ready before raising valid, and holds
+its data stable until the transfer. The symbol input may stall at any beat, and so may the
+output.
+
+Symbol input
+------------
+
+Each transfer carries one trellis step. The frame length *L* and the list size *N* that apply to
+a frame are those in force in the core when its first step is taken.
+
+=========================================  ==================================================
+condition at the transfer                  outcome
+=========================================  ==================================================
+``sym_first`` high                         step 1 of a new frame; a partly loaded frame is
+                                           discarded
+``sym_first`` low, a frame is loading      the next step of that frame; after step *L* the
+                                           frame is complete
+``sym_first`` low, no frame is loading     the step is discarded
+=========================================  ==================================================
+
+``sym_ready`` is low during a core reset, until the core has taken its configuration after a core
+reset, and while both symbol banks hold frames that are loaded or being decoded.
+
+Stream output
+-------------
+
+One frame is ``ceil((L - 22) / 8)`` beats. ``m_axis_tuser`` is the same on every beat but for
+bit 6, which is high on the first beat only. The rank is that of the emitted candidate, and is 0
+when the pass flag is low. Frames leave in the order in which they were loaded. A core reset
+during a frame's output ends it without a last beat; the receiver drops a frame that is
+unfinished when a first beat arrives.
+
+Register ring
+-------------
+
+The ring is a 64-bit shift register in the ``ring_clk`` domain. ``ring_in`` enters at bit 63 and
+bit 0 drives ``ring_out``, so the ring reads out least significant bit first. On each rising edge
+of ``ring_clk`` exactly one of the following takes place, in this order of priority:
+
+==============  =============================================================================
+control         action
+==============  =============================================================================
+ring_capture    the shift register is loaded with the configuration registers and the latest
+                counter snapshot
+ring_shift      the shift register moves one place toward bit 0, and ``ring_in`` enters bit 63
+ring_update     the configuration registers are loaded from bits 13:0 of the shift register,
+                and the core is told to take them
+==============  =============================================================================
+
+=======  ================  ======  =======  ====================================================
+bits     field             access  default  function
+=======  ================  ======  =======  ====================================================
+4:0      list_size         RW      7        list size *N* minus 1 (1 to 32 candidates)
+13:5     frame_length      RW      511      frame length *L* minus 1; *L* below 24 is taken as 24
+15:14                      RO      0        reads 0
+31:16    frames            RO      0        frames emitted, counted at the last beat, wrapping
+47:32    passed_frames     RO      0        frames emitted with the pass flag set, wrapping
+63:48    candidates        RO      0        candidates whose CRC check has ended, wrapping
+=======  ================  ======  =======  ====================================================
+
+The counters are kept in the core, are cleared by a core reset and are not changed by a ring
+reset. A ring reset clears the ring's copy of the snapshot until the next snapshot arrives.
+
+Requests that meet
+------------------
+
+=================================================  ============================================
+case                                               outcome
+=================================================  ============================================
+``ring_update`` and a frame's first step           a first step taken 6 or more ``clk`` cycles
+                                                   after the ``ring_clk`` edge of the update uses
+                                                   the new configuration; one taken before that
+                                                   edge uses the old; one taken in between uses
+                                                   either, never a mix of the two
+``ring_capture`` and a counter change              a capture includes every counter change made
+                                                   at least 8 ``ring_clk`` cycles before its edge
+two ring controls on one edge                      the one with the highest priority acts, the
+                                                   others are ignored
+symbol bank written while the other is decoded     never the same word: address bit 8 differs
+candidate store written by a walk and read back    the colliding write is held one cycle, the
+on the same word                                   read sees the old contents, which belong to
+                                                   another candidate
+next frame's forward pass and the search of the    never together: the metric store belongs to
+frame before                                       one frame until its search ends
+next frame's first walk and the output read back   the walk waits until the read back has ended
+=================================================  ============================================
+
+Resets
+------
+
+==================  ===========================================================================
+reset               effect
+==================  ===========================================================================
+core alone          aborts the frame in progress, empties both symbol banks and the output,
+                    clears the counters; the ring keeps its registers; after it, the core takes
+                    the ring's configuration once and then raises ``sym_ready``
+ring alone          the ring's shift register and configuration return to their defaults; the
+                    core keeps the configuration it last took and goes on decoding
+both                both sides start from their defaults
+==================  ===========================================================================
+
+Each reset must be held low for at least four ``ring_clk`` cycles (200 ns), so that the other
+domain sees it. The first transfer that a port accepts after its reset ends behaves as after
+power-up. The
+first symbol accepted after a core reset must carry ``sym_first`` to start a frame.
