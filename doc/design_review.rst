@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and the kit's
+SRAM views, once for ordinary operation, once for limits, errors and mode changes, and once for
+budgets. A second reading of the plan and the requirements added R1 to R3. Each finding below is
+a case that failed on the plan as first written, with the fix that the specification now
+carries and the test or run that covers it. The last column says whether that test or run has
+been done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - Candidate 0 of frame *n* fails while frame *n* + 1 is loaded. The next forward pass
+       started during candidate 0's CRC read back, rewriting rows that candidate 1's walk still
+       had to read, on the metric SRAMs' single port.
+     - blocking
+     - The metric store and the symbol bank belong to a frame until its search ends. The
+       speculative walk is then aborted and only then does the next forward pass start. The
+       steady period becomes 2,064 cycles and a list of eight 9,782.
+     - Bench run ``first_fail``, and the list run's figure with frames queued.
+   * - D2
+     - The kit's two-port macros have no arbitration. The CRC read back (ascending) met the next
+       walk's writes (descending) once per candidate, and the loader and the decoder could meet
+       on every word of a shared symbol store. The kit's model returns the old data, so
+       simulation hid it.
+     - serious
+     - Symbol banks are split by address bit 8, two steps a word. The candidate store's wrapper
+       holds a colliding write for one cycle, and a read back starts only after the walk's last
+       write has reached the macro.
+     - An assertion in each two-port wrapper that no cycle reads and writes one word, exercised
+       by every list run. A planted fault with the comparator removed must fail the bench.
+   * - D3
+     - After one configuration update a ring reset alone cleared the toggle, and the core loaded
+       the ring's defaults in mid-frame. After two updates a core reset alone saw no edge and
+       never reloaded the frame length.
+     - serious
+     - Each reset is synchronized into the other domain. The receiver copies the toggle without
+       acting while the other side is in reset and shortly after. The ring announces its held
+       configuration again when the core's reset ends, and the core waits for it before raising
+       ``sym_ready``.
+     - Bench runs ``core_reset`` and ``ring_reset``, each after one and after two updates, with
+       an access in the first cycle after the reset ends.
+   * - D4
+     - With a rectangular die obstructed on every layer of the notch, the abstract of both
+       outlines was the same rectangle and released neither the notch nor the strip.
+     - blocking
+     - The block's database obstructs the notch on Metal1 to TopMetal1 only. Each abstract gives
+       the L as an outline with no shape in the notch and none on TopMetal2.
+     - A script that reads each abstract and fails on a shape in the notch or on TopMetal2. Not
+       built yet.
+   * - D5
+     - A frozen check that kept every pin shape failed by construction on the symbol pins, which
+       move 660 um with their edge.
+     - serious
+     - The reduced outline keeps the logic and the pin order, and compares pin shapes for every
+       pin but the symbol pins.
+     - Sign-off of the reduced variant and the DEF comparison of north, west and east pins. Not
+       run yet.
+   * - D6
+     - A TUSER flag for entries dropped from the full stack was set on every candidate of rank 1
+       or more, and told nothing.
+     - minor
+     - The flag is removed. The list is exact for every list size at a stack depth of 32.
+     - The model's exactness test against an exhaustive search, and the bench comparing ranks
+       with the model.
+   * - D7
+     - ``ring_capture`` started a request that returned two ``ring_clk`` cycles later, so a
+       master that shifted at once read the previous counters.
+     - minor
+     - The core refreshes the held snapshot continuously and a capture loads the latest one at
+       once. A capture includes every counter change at least 8 ``ring_clk`` cycles old.
+     - Bench run ``ring``, capturing right after a frame ends and 8 cycles later.
+   * - D8
+     - About 750 SRAM inputs missed the fast-corner hold of 0.29 to 0.41 ns by about 0.3 ns, and
+       the two-port clock to output was taken as 6.70 ns instead of 6.86 ns.
+     - minor
+     - Each SRAM clock pin is clocked about 0.3 ns ahead of its pin registers. The remaining hold
+       cells and about 2,000 tie cells are counted in the size estimate.
+     - Fast-corner hold on every SRAM input after the clock tree, with the number of hold cells
+       added. Not run yet.
+   * - R1
+     - The ring changes the frame length from 512 to 256 while frame A is read out and frame B
+       is complete in the other bank. Decoding B with the new length starts its walk in
+       mid-data, and A's output is cut to 30 beats.
+     - serious
+     - The frame length and list size are latched at a frame's first step, kept with its bank,
+       and carried to the search and the output.
+     - Bench run ``lengths``, which changes both between frames while earlier frames are in
+       flight.
+   * - R2
+     - A core reset after 200 steps of a frame left the source holding step 201, which the block
+       then took as step 1, so every later frame failed. On the output a frame cut after 30
+       beats ran into the next frame's 62 beats with no boundary.
+     - serious
+     - A ``sym_first`` input marks step 1 of each frame, and steps without it are dropped while
+       no frame is loading. ``m_axis_tuser`` bit 6 marks the first beat, so the receiver drops
+       an unfinished frame.
+     - Bench run ``core_reset``, with stray steps offered after the reset.
+   * - R3
+     - With a toggle and a reference on each side, a ring reset while the core waited for an
+       acknowledge cleared the ring's reference, and the snapshot stopped for good in half of
+       the reset timings.
+     - serious
+     - The ring's acknowledge is a copy of the synchronized request level, also while the core
+       is in reset, and the core sends a new snapshot whenever request and acknowledge are
+       equal.
+     - Bench runs ``ring_reset`` and ``core_reset``, reading counters after each reset.
