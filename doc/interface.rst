@@ -96,7 +96,8 @@ bits     field             access  default  function
 =======  ================  ======  =======  ====================================================
 
 The counters are kept in the core, are cleared by a core reset and are not changed by a ring
-reset. A ring reset clears the ring's copy of the snapshot until the next snapshot arrives.
+reset. A ring reset clears the ring's copy of the snapshot until the next snapshot arrives, and
+the copy reads zero while the core is in reset.
 
 Requests that meet
 ------------------
@@ -137,6 +138,8 @@ both                both sides start from their defaults
 ==================  ===========================================================================
 
 Each reset must be held low for at least four ``ring_clk`` cycles (200 ns), so that the other
-domain sees it. The first transfer that a port accepts after its reset ends behaves as after
+domain sees it. A ring reset must not start within two ``ring_clk`` cycles after a
+``ring_update``, because the core could then take a configuration that mixes the old and the
+new one. The first transfer that a port accepts after its reset ends behaves as after
 power-up. The
 first symbol accepted after a core reset must carry ``sym_first`` to start a frame.
