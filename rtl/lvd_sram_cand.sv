@@ -29,6 +29,7 @@ module lvd_sram_cand (
   assign port_mask  = held_valid ? held_mask : wmask;
 
   // the macro has no arbitration, so a write that meets a read of its word waits a cycle
+  // the hold registers follow the port every cycle, which keeps the compare off their enables
   assign collide     = port_write & read & (port_addr == read_addr);
   assign macro_write = port_write & ~collide;
   assign write_idle  = ~held_valid;
@@ -41,11 +42,9 @@ module lvd_sram_cand (
       held_mask  <= '0;
     end else begin
       held_valid <= collide;
-      if (collide) begin
-        held_addr <= port_addr;
-        held_data <= port_data;
-        held_mask <= port_mask;
-      end
+      held_addr  <= port_addr;
+      held_data  <= port_data;
+      held_mask  <= port_mask;
     end
   end
 
