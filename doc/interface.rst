@@ -132,12 +132,16 @@ reset               effect
 core alone          aborts the frame in progress, empties both symbol banks and the output,
                     clears the counters; the ring keeps its registers; after it, the core takes
                     the ring's configuration once and then raises ``sym_ready``
-ring alone          the ring's shift register and configuration return to their defaults; the
-                    core keeps the configuration it last took and goes on decoding
+ring alone          the configuration returns to its defaults and the shift register to the
+                    value that a capture would then load (defaults in bits 13:0, zero above);
+                    the core keeps the configuration it last took and goes on decoding
 both                both sides start from their defaults
 ==================  ===========================================================================
 
-Each reset must be held low for at least four ``ring_clk`` cycles (200 ns), so that the other
+Each reset is released inside the block through a two-stage synchronizer, so the block leaves
+reset on the second rising edge of its clock after the reset port rises. The ring ignores its
+controls on the edges before that, and the core keeps ``sym_ready`` low until it has its
+configuration. Each reset must be held low for at least four ``ring_clk`` cycles (200 ns), so that the other
 domain sees it. A ring reset must not start within two ``ring_clk`` cycles after a
 ``ring_update``, because the core could then take a configuration that mixes the old and the
 new one. The first transfer that a port accepts after its reset ends behaves as after
