@@ -1,0 +1,76 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+export FLOW_HOME PDK_ROOT
+
+flow_dir := $(CURDIR)/build/flow
+results := $(flow_dir)/results/ihp-sg13g2/lvd/$(FLOW_VARIANT)
+logs := $(flow_dir)/logs/ihp-sg13g2/lvd/$(FLOW_VARIANT)
+reports := $(flow_dir)/reports/ihp-sg13g2/lvd/$(FLOW_VARIANT)
+objects := $(flow_dir)/objects/ihp-sg13g2/lvd/$(FLOW_VARIANT)
+
+orfs := env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(flow_dir) \
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+
+# an openroad script in the flow's environment
+orfs_tcl = $(orfs) vars >/dev/null && cd $(flow_dir) && source $(objects)/vars.sh 2>/dev/null && \
+	SCRIPTS_DIR=$(FLOW_HOME)/scripts openroad -no_init -threads $(NUM_CORES) -exit
+
+sram_lefs := $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+kit_lefs := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+.PHONY: synth floorplan gp place report-place check-logs check-floorplan check-floorplan-bad \
+	signoff-early ci-place layout-png clean-flow
+
+# flow stages, each saving its database under build/flow
+synth:
+	$(orfs) synth
+
+floorplan:
+	$(orfs) floorplan
+
+gp:
+	$(orfs) $(results)/3_3_place_gp.odb
+
+place:
+	$(orfs) place
+
+# checks of the placed design
+report-place:
+	$(orfs_tcl) $(CURDIR)/flow/report_place.tcl 2>&1 | tee $(reports)/lvd_place.rpt
+
+check-logs:
+	scripts/check_flow_logs.sh $(logs) $(reports)/lvd_place.rpt
+
+check-floorplan:
+	openroad -python -no_init scripts/check_floorplan.py flow/config.mk $(results)/3_place.odb
+
+# the check must fail on a macro placed in the strip
+check-floorplan-bad:
+	! openroad -python -no_init scripts/check_floorplan.py --only macros $(kit_lefs) $(sram_lefs) \
+		flow/config.mk tests/cases/floorplan_macro_in_strip.def > build/check_floorplan_bad.log 2>&1
+	grep "FAIL macros: .*outside the strip" build/check_floorplan_bad.log
+
+signoff-early:
+	signoff run signoff/lvd.toml --early $(results)/3_place.odb --out build/signoff-early
+
+# CI: the flow through placement from a clean start, then its checks
+ci-place: clean-flow
+	$(MAKE) place
+	$(MAKE) report-place
+	$(MAKE) check-logs
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+	$(MAKE) signoff-early
+
+layout-png:
+	$(orfs_tcl) $(CURDIR)/flow/write_def.tcl
+	klayout -zz -r scripts/layout_png.py -rd def=$(results)/3_place.def \
+		-rd lefs="$(subst --lef ,,$(kit_lefs) $(sram_lefs))" -rd out=doc/layout.png
+
+clean-flow:
+	rm -rf $(flow_dir)

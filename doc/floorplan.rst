@@ -1,0 +1,145 @@
+Floorplan, power grid and pins
+==============================
+
+The block is one flat level in an L-shaped outline. Its database holds a rectangular die equal
+to the L's bounding box, and the missing southwest quarter, the notch, is kept empty inside it.
+The sizes below are the first estimate, which the flow uses until the outline is set at RTL
+freeze. All coordinates are in um from the die's lower left corner.
+
+Outline
+-------
+
+The core is the plan's 3,520 x 1,760 um rounded to whole sites (0.48 um) and rows (3.78 um),
+with a margin of 10.08 um (21 sites) at the west and east edges and 11.34 um (3 rows) at the
+south and north edges.
+
+=================  ===========================  =====================================
+item               extent                       derivation
+=================  ===========================  =====================================
+die                0 to 3540.00, 0 to 1780.38   core plus margins
+core               10.08 to 3529.92,            7,333 sites by 465 rows
+                   11.34 to 1769.04
+notch              x < 1770.24, y < 892.08      1,760 x 880 um of core rounded out to
+                                                3,667 sites and 233 rows
+strip              x 1770.08 to 2430.08         660 um east of the notch's east edge
+L core area        4,636,580 um2                core minus the notch's share of it
+memories           1,439,951 um2                31.1% of the L core area
+=================  ===========================  =====================================
+
+The notch carries a hard placement blockage, has no rows, and is covered by routing
+obstructions on Metal1 to TopMetal1, so that neither cells nor wires nor the grid enter it.
+TopMetal2 is left free for the chip. West of the notch's east edge, the row just above the
+notch is removed as well: its rail would straddle the notch's north edge, where the
+obstructions leave no room for its vias.
+
+The reduced outline moves the notch's east edge east by *w*, where *w* times the notch height
+is one eighth of the L's core area: 4,636,580 / 8 / 880.74 = 658 um. Nothing but standard
+cells may lie in that strip, so every memory keeps its place in both outlines.
+
+Utilization is measured over the L: placed standard cells without fill and decap, plus the
+memories, over the L core area. The target is 42% at RTL freeze, which leaves
+0.42 x 4,636,580 - 1,439,951 = 507,000 um2 for standard cells after repair. The outline is
+re-sized to that target at freeze; until then ``scripts/check_floorplan.py`` only reports the
+figure.
+
+Memories
+--------
+
+All signal pins of the kit's memories lie on the south edge of the macro in its own frame, on
+Metal2, so the orientation decides which way the pins face. The west arm's two rows face each
+other across a channel of 494.28 um that opens east into the corner quadrant. The south arm's
+upright macros stand on the core's south edge with their channels opening north.
+
+===============  ============  ===========================  ===========  ====================================
+instance         orientation   lower left corner            pins face    place
+===============  ============  ===========================  ===========  ====================================
+u_met_ram[0]     R0            10.08, 1577.70               south        west arm, north edge
+u_met_ram[1]     R0            804.56, 1577.70              south        west arm, north edge, 10 um east of [0]
+u_met_ram[2]     MX            10.08, 892.08                north        west arm, on the notch's north edge
+u_met_ram[3]     MX            804.56, 892.08               north        west arm, on the notch's north edge
+u_met_ram[4]     R90           2555.90, 11.34               east         south arm, facing [5]
+u_met_ram[5]     R270          2947.24, 11.34               west         south arm, 200 um channel to [4]
+u_met_ram[6]     R270          3338.58, 11.34               west         south arm, east edge, 200 um channel
+u_met_ram[7]     R270          3338.58, 984.56              west         corner, east edge, north edge
+u_cand_ram       R0            2453.09, 1549.27             south        corner, north edge, 200 um west of [7]
+u_sym_ram        MX            2453.09, 932.08              north        corner, 40 um above the notch's top
+===============  ============  ===========================  ===========  ====================================
+
+The south arm is built from the east edge: [6] against it, then a 200 um channel, [5], a
+200 um channel and [4], which leaves 125.8 um between [4] and the strip. ``u_cand_ram`` keeps a
+200 um channel for [7]'s pins, and ``u_sym_ram`` takes the same column as ``u_cand_ram``, the
+nearest place to the inner corner outside the strip. ``flow/macros.tcl`` finds the memories by
+their instance names and derives each place from the core, the notch and the macro sizes.
+
+Rows stop 5 um short of every macro. Every register wired directly to a memory's signal pins
+(about 139 for each metric SRAM) is placed by ``flow/pin_registers.tcl`` within 60 um of the
+pin edge, next to its pin, and held there through global placement. Without this, global
+placement pulled the capture registers of ``u_met_ram[4]`` and ``[5]`` into the channel east
+of ``[5]``, more than 400 um of wire from their pins.
+
+Pins
+----
+
+Signal pins sit on their layer's tracks, 10.08 um apart, 0.2 x 1.0 um. Vertical pins are on
+Metal2 and horizontal ones on Metal3.
+
+=================  =======  =========================================  ==================================
+pins               layer    place                                      derivation
+=================  =======  =========================================  ==================================
+clk                Metal2   north edge, x = 2064.00                    the L's centroid
+rst_n              Metal2   north edge, x = 2074.08                    one pitch east of clk
+m_axis_*           Metal2   north edge, x = 1872.48 to 2043.84         west of clk, between u_met_ram[1]
+                                                                       (x < 1589.04) and u_cand_ram
+                                                                       (x > 2453.09)
+ring_*, scan_*     Metal3   west edge, y = 1239.84 to 1421.28          centred on the west channel's
+                                                                       mouth, y = 1330.56
+sym_*              Metal3   notch's east edge x = 1770.24,             the upper part, two pitches below
+                            y = 791.28 to 871.92                       the notch's top
+=================  =======  =========================================  ==================================
+
+North, west and east pins keep their coordinates in the reduced outline. The symbol pins move
+east with the notch's edge, in the same order.
+
+Power grid
+----------
+
+===========  ==========  =======================================================================
+layer        direction   use
+===========  ==========  =======================================================================
+Metal1       east-west   rails, 0.44 um, on every row
+Metal5       east-west   straps of 2.0 um, 30 um apart, over the landscape memories only,
+                         crossing their Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+TopMetal1    north-south straps of 2.2 um, VDD and VSS 2.0 um apart every 75.6 um; the block's
+                         supply pins
+===========  ==========  =======================================================================
+
+The rails reach TopMetal1 through stacked vias where the straps cross them. Metal5 runs
+parallel to the rails, so a Metal5 strap over standard cells would connect to nothing below it
+and would shadow the rails under it from TopMetal1's stacked vias (pdngen stopped with
+PDN-0179 on such a grid). Metal5 therefore lies only where it crosses something, over the
+landscape memories, where it joins their Metal4 pins and TopMetal1 above. Over the upright
+memories, whose Metal4 pins run east-west, TopMetal1 joins the pins directly through stacked
+vias. TopMetal2 is the chip's, whose straps (assumed every 150 um, east-west) feed the block's
+TopMetal1. The static drop limit is 3% on each rail.
+
+Clock structure
+---------------
+
+``clk`` enters at the north edge at the L's centroid, so that the tree reaches the west arm,
+the south arm and the corner quadrant over similar distances. The design's clock gates are the
+kit's ``sg13g2_slgcp_1`` instantiated in the RTL with ``scan_en`` on SCE; synthesis infers
+none. ``ring_clk`` enters on the west edge with the ring's pins. The clock tree is built in a
+later step. Each memory's clock pin is to be clocked about 0.3 ns ahead of its pin registers,
+which covers the memory inputs' hold of 0.29 to 0.41 ns at the fast corner.
+
+Scan
+----
+
+Scan flops replace plain ones at the floorplan, before the power grid, and every scan enable is
+tied to ``scan_en`` then. After global placement ``flow/scan_stitch.tcl`` stitches four chains
+in ``clk`` (``scan_in[0..3]`` to ``scan_out[0..3]``) and one in ``ring_clk`` (``scan_in[4]`` to
+``scan_out[4]``), each flop's clock being traced through clock gates and buffers to its port.
+A flop whose output drives only the data input of another flop of the same clock is followed by
+that flop in its chain, so a synchronizer's first stage feeds only its second stage and no chain
+ends on it. The remaining order is a serpentine over 100 um bands of the placement, cut into
+chains of equal length.

@@ -1,0 +1,2 @@
+# rows stop 5 um short of every macro
+cut_rows -halo_width_x 5 -halo_width_y 5
