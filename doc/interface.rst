@@ -88,7 +88,8 @@ ring_update     the configuration registers are loaded from bits 13:0 of the shi
 bits     field             access  default  function
 =======  ================  ======  =======  ====================================================
 4:0      list_size         RW      7        list size *N* minus 1 (1 to 32 candidates)
-13:5     frame_length      RW      511      frame length *L* minus 1; *L* below 24 is taken as 24
+13:5     frame_length      RW      511      frame length *L* minus 1; reads back as written, and
+                                                  the core takes *L* below 24 as 24
 15:14                      RO      0        reads 0
 31:16    frames            RO      0        frames emitted, counted at the last beat, wrapping
 47:32    passed_frames     RO      0        frames emitted with the pass flag set, wrapping
@@ -138,10 +139,9 @@ ring alone          the configuration returns to its defaults and the shift regi
 both                both sides start from their defaults
 ==================  ===========================================================================
 
-Each reset is released inside the block through a two-stage synchronizer, so the block leaves
-reset on the second rising edge of its clock after the reset port rises. The ring ignores its
-controls on the edges before that, and the core keeps ``sym_ready`` low until it has its
-configuration. Each reset must be held low for at least four ``ring_clk`` cycles (200 ns), so that the other
+Each reset is released inside the block through a two-stage synchronizer. The ring ignores its
+controls on the first two rising edges of ``ring_clk`` after ``ring_rst_n`` rises and acts on
+them from the third. The core keeps ``sym_ready`` low until it has its configuration. Each reset must be held low for at least four ``ring_clk`` cycles (200 ns), so that the other
 domain sees it. A ring reset must not start within two ``ring_clk`` cycles after a
 ``ring_update``, because the core could then take a configuration that mixes the old and the
 new one. The first transfer that a port accepts after its reset ends behaves as after
