@@ -1,0 +1,24 @@
+#!/bin/sh
+# four-state simulation of the RTL in Icarus: no control output may be unknown once a reset has
+# acted; with --bad the resets are never asserted, and the run must fail
+set -e
+out=build/fourstate
+mkdir -p $out
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+iverilog -g2012 -gno-specify -DFUNCTIONAL -o $out/lvd_fourstate -s lvd_fourstate_tb \
+  $rtl tb/lvd_fourstate_tb.sv \
+  $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+  $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v \
+  2> $out/compile.log
+
+if [ "$1" = "--bad" ]; then
+  vvp -n $out/lvd_fourstate +skip_reset=1 | tee $out/bad.log
+  grep -q "FOURSTATE FAIL" $out/bad.log
+else
+  vvp -n $out/lvd_fourstate | tee $out/good.log
+  grep -q "FOURSTATE PASS" $out/good.log
+fi
