@@ -145,25 +145,69 @@ The bank is then free for loading and the next frame's forward pass can start. T
 back of a frame overlaps the next frame's forward pass, but the next frame's first walk waits
 until the output read back has ended, because it reuses column 0 and the candidate table.
 
+Sequencer
+---------
+
+The sequencer takes the oldest complete bank when the metric store is free and runs the frame
+through four phases.
+
+===============  ==========================================================================
+phase            work
+===============  ==========================================================================
+forward          the ACS array steps through the bank, one step per cycle, and each cycle
+                 writes the previous step's metrics as one row to all eight metric SRAMs
+walk             candidate *k* walks while candidate *k* - 1 is read back for CRC; the walk
+                 never runs more than one candidate ahead of the CRC
+decision         a pass, the last rank's failure or an empty stack ends the search; a running
+                 walk is aborted, and the bank and the metric store are released
+output           the emitted candidate is read back a second time and leaves as bytes; the
+                 next frame's forward pass may run meanwhile, its first walk waits
+===============  ==========================================================================
+
+One read-back engine serves both the CRC check and the output, so the candidate store's read
+port has a single driver. The read back follows the owner chain in ascending step order, one
+step per cycle, and starts only when the walk's last write has reached the macro.
+
 Timeline
 --------
 
-The figures below are for *L* = 512, in ``clk`` cycles, with the output never stalled.
+The figures below are for *L* = 512, in ``clk`` cycles, with the output never stalled, as the
+RTL implements them.
 
-============================  =========  ===============================================
-phase                         cycles     note
-============================  =========  ===============================================
-forward pass                  about 516  one step per cycle, plus the pipeline
-walk                          about 1032 two cycles per step, plus the pipeline
-CRC read back                 about 516  during the next candidate's walk
-output read back              about 494  62 beats
-============================  =========  ===============================================
+============================  ======  =====================================================
+phase                         cycles  note
+============================  ======  =====================================================
+forward pass                  517     one step per cycle, plus the pipeline
+walk                          1,031   two cycles per step, rows and symbols read ahead
+CRC read back                 510     during the next candidate's walk
+output read back              494     62 beats, during the next frame's forward pass
+============================  ======  =====================================================
 
-A frame whose first candidate passes takes about 516 + 1032 + 516 + 494 = 2,558 cycles from the
-start of its forward pass to its last beat. In a steady stream the next forward pass runs during
-the output read back, so frames leave every 1,032 + 516 + 516 = 2,064 cycles, against the
-specification's 3,200. A list of eight takes at most 516 + 8 x 1,032 + 516 + 494 = 9,782
-cycles, against 18,000.
+A frame whose first candidate passes takes about 517 + 1,031 + 510 + 494 = 2,552 cycles from
+the start of its forward pass to its last beat. In a steady stream the next forward pass runs
+during the output read back, so frames leave about every 1,031 + 510 + 517 = 2,058 cycles,
+against the specification's 3,200. The bench measures 2,061 cycles between last beats. A list of eight
+takes at most 517 + 8 x 1,031 + 510 + 494 = 9,769 cycles, against 18,000. The bench's list of
+eight, whose frames mix early and late divergences, measures 6,250.
+
+Sizes and margins
+-----------------
+
+=======================  ==========  ===========================================================
+item                     size        derivation
+=======================  ==========  ===========================================================
+path metric              8 bits      the difference of two compared sums is at most 98 < 128
+excess and score         12 bits     saturating; the 32 best paths of a frame stay far below
+stack entry              32 bits     score 12, step 9 (6 to 511), state 6, parent rank 5
+stack depth              32          a list of at most 32 pops 31 times, so no lost entry
+                                     reaches the top
+candidate table          32 x 14     parent rank 5 and start step 9 for each rank
+metric store             512 x 512   one row of 64 x 8 bits per step, eight 512 x 64 SRAMs
+candidate store          512 x 32    one bit per step for each of 32 ranks
+symbol store             2 x 512     two banks of 256 words, two 6-bit steps a word
+SRAM read margin         1.4 ns      8.695 - 6.86 x 1.05 - 0.26 (uncertainty) - setup, plus
+                                     0.3 ns of early memory clock, left for wire and capture
+=======================  ==========  ===========================================================
 
 Configuration and counters
 --------------------------
