@@ -23,7 +23,7 @@ sram_lefs := $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2
 	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
 kit_lefs := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
-.PHONY: synth floorplan gp place report-place check-logs check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan gp place redo-synth redo-floorplan redo-place report-place grt-check check-logs check-floorplan check-floorplan-bad \
 	signoff-early ci-place layout-png clean-flow
 
 # flow stages, each saving its database under build/flow
@@ -34,14 +34,30 @@ floorplan:
 	$(orfs) floorplan
 
 gp:
-	$(orfs) $(results)/3_3_place_gp.odb
+	$(orfs) 3_3_place_gp
 
 place:
 	$(orfs) place
 
+# the stock dependencies miss the hook scripts and the SDC: after changing one, restart its stage
+redo-synth:
+	$(orfs) clean_synth
+	$(orfs) place
+
+redo-floorplan:
+	$(orfs) do-floorplan
+	$(orfs) place
+
+redo-place:
+	$(orfs) do-place
+
 # checks of the placed design
 report-place:
-	$(orfs_tcl) $(CURDIR)/flow/report_place.tcl 2>&1 | tee $(reports)/lvd_place.rpt
+	set -o pipefail; $(orfs_tcl) $(CURDIR)/flow/report_place.tcl 2>&1 | tee $(reports)/lvd_place.rpt
+
+# global routing of the placed design, outside CI, for the channels' congestion
+grt-check:
+	set -o pipefail; $(orfs_tcl) $(CURDIR)/flow/global_route_check.tcl 2>&1 | tee $(reports)/lvd_global_route.rpt
 
 check-logs:
 	scripts/check_flow_logs.sh $(logs) $(reports)/lvd_place.rpt
@@ -51,6 +67,7 @@ check-floorplan:
 
 # the check must fail on a macro placed in the strip
 check-floorplan-bad:
+	mkdir -p build
 	! openroad -python -no_init scripts/check_floorplan.py --only macros $(kit_lefs) $(sram_lefs) \
 		flow/config.mk tests/cases/floorplan_macro_in_strip.def > build/check_floorplan_bad.log 2>&1
 	grep "FAIL macros: .*outside the strip" build/check_floorplan_bad.log

@@ -119,8 +119,11 @@ and would shadow the rails under it from TopMetal1's stacked vias (pdngen stoppe
 PDN-0179 on such a grid). Metal5 therefore lies only where it crosses something, over the
 landscape memories, where it joins their Metal4 pins and TopMetal1 above. Over the upright
 memories, whose Metal4 pins run east-west, TopMetal1 joins the pins directly through stacked
-vias. TopMetal2 is the chip's, whose straps (assumed every 150 um, east-west) feed the block's
-TopMetal1. The static drop limit is 3% on each rail.
+vias of one cut on each level, whose small Metal5 landings leave Metal5 free for signals that
+cross the memory. The memory grids keep the core grid only 1 um away from the macros, so the rails of the row
+beside a macro, which lies 5 um from it, still get their stacked vias. TopMetal2 is the
+chip's, whose straps (assumed every 150 um, east-west) feed the block's TopMetal1. The static
+drop limit is 3% on each rail.
 
 Clock structure
 ---------------
@@ -130,7 +133,10 @@ the south arm and the corner quadrant over similar distances. The design's clock
 kit's ``sg13g2_slgcp_1`` instantiated in the RTL with ``scan_en`` on SCE; synthesis infers
 none. ``ring_clk`` enters on the west edge with the ring's pins. The clock tree is built in a
 later step. Each memory's clock pin is to be clocked about 0.3 ns ahead of its pin registers,
-which covers the memory inputs' hold of 0.29 to 0.41 ns at the fast corner.
+which covers the memory inputs' hold of 0.29 to 0.41 ns at the fast corner. The slow corner's
+Liberty asks for more, 0.85 to 1.05 ns on ``A_DIN`` at small input slews, so with ideal clocks
+the placed design misses hold by up to 0.71 ns there (0.30 ns at the fast corner), and the
+memory inputs need hold delay beyond the early clock.
 
 Scan
 ----

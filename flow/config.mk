@@ -61,6 +61,7 @@ export PDN_TCL = $(LVD_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(LVD_FLOW)/pdn_check.tcl
 export PRE_GLOBAL_PLACE_TCL = $(LVD_FLOW)/pin_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(LVD_FLOW)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(LVD_FLOW)/detail_place_post.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export IO_PLACER_H = Metal3

@@ -25,11 +25,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 set memories [lsort -unique $memories]
 
 # landscape memories: their Metal4 supply pins run north-south under the Metal5 straps
-define_pdn_grid -macro -name landscape -cells $memories -orient {R0 MX MY R180} -voltage_domains CORE -halo 5.0 -grid_over_boundary
+define_pdn_grid -macro -name landscape -cells $memories -orient {R0 MX MY R180} -voltage_domains CORE -halo 1.0 -grid_over_boundary
 add_pdn_stripe -grid landscape -layer Metal5 -width 2.0 -spacing 2.0 -pitch 30.0 -offset 5.0
 add_pdn_connect -grid landscape -layers {Metal4 Metal5}
 add_pdn_connect -grid landscape -layers {Metal5 TopMetal1}
 
-# upright memories: their Metal4 pins run east-west, reached from TopMetal1 by stacked vias
-define_pdn_grid -macro -name upright -cells $memories -orient {R90 R270 MXR90 MYR90} -voltage_domains CORE -halo 5.0 -grid_over_boundary
-add_pdn_connect -grid upright -layers {Metal4 TopMetal1}
+# upright memories: their Metal4 pins run east-west, reached from TopMetal1 by stacked vias of one cut
+# a level, whose small Metal5 landings leave room for signals crossing the memory on Metal5
+define_pdn_grid -macro -name upright -cells $memories -orient {R90 R270 MXR90 MYR90} -voltage_domains CORE -halo 1.0 -grid_over_boundary
+add_pdn_connect -grid upright -layers {Metal4 TopMetal1} -max_rows 1 -max_columns 1

@@ -13,6 +13,20 @@ check_placement -verbose
 foreach net {VDD VSS} {
   catch {check_power_grid -net $net}
 }
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      if {[$iterm getNet] eq "NULL"} {
+        incr floating
+      }
+    }
+  }
+}
+puts "supply pins on no net: $floating"
+if {$floating} {
+  puts "Unconnected supply pins: $floating"
+}
 
 # setup binds at the slow corner and hold at the fast one
 report_wns -max

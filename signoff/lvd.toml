@@ -1,9 +1,13 @@
 include = "signoff/lvd.limits.toml"
 design = "design.json"
 
+# the flow's database; -D stage=3_place judges the placed one while the later stages are built
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/lvd/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/lvd/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/lvd/base/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/lvd/base/6_final.gds"
 
 # scan_en and scan_mode are free in the flow; each mode holds them
@@ -80,13 +84,6 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through its domain's two-stage reset synchronizer"
-
-# while shifting, scan_mode takes both resets straight from their pins
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets inactive while shifting"
 
 # toggles and reset states between the domains
 [[crossing]]
