@@ -233,6 +233,21 @@ def list32_case(rng):
     return [failing_frame(rng, 512, 32), noisy_frame(rng, 512, 32, 5.0, passes=False)]
 
 
+# The event deltas set the rank that passes and its chain of ancestors. Together with the other
+# cases, these chains read back every column of the candidate store, and the last frame's chain
+# takes entries that waited below slot 20 of the stack.
+def late_pass_case(rng):
+    frames = [
+        event_frame(rng, 256, 32, [-2, -4, -6, -8, -10], [31]),
+        event_frame(rng, 512, 32, [0, 0, 0, 0, 0], range(22, 32), weak=True),
+    ]
+    for deltas in ([-4, -4, -10, 2, 2], [-10, 0, 2, -8, -6], [4, -10, 0, 4, -8], [-6, -6, 0, 0, 0],
+                   [-2, -2, -4, -8, 0], [-6, 2, -2, 0, 4], [-2, -4, -8, -6, -8], [-8, 4, 2, 4, -10]):
+        frames.append(event_frame(rng, 160, 32, deltas, range(1, 32)))
+    frames.append(event_frame(rng, 512, 32, [2, 4, -2, 2, 2, -4, 4, 2], range(18, 32)))
+    return frames
+
+
 def config_case(rng):
     return [
         event_frame(rng, 100, 3, [-4], [1]),
@@ -270,6 +285,7 @@ CASES = [
     ("list32", 1006, list32_case),
     ("config", 1007, config_case),
     ("shortframes", 1008, shortframes_case),
+    ("late_pass", 1009, late_pass_case),
 ]
 
 

@@ -1146,7 +1146,7 @@ module lvd_tb;
         run_cases(names, "");
       end
       "search": begin
-        names = '{"ties", "list32"};
+        names = '{"ties", "list32", "late_pass"};
         run_cases(names, "");
       end
       "stalls": begin

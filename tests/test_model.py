@@ -24,7 +24,7 @@ from lvd_model import (  # noqa: E402
 )
 
 CASES_DIRECTORY = ROOT / "tests" / "cases"
-CASE_NAMES = ["workload", "list8", "first_fail", "lengths", "ties", "list32", "config", "shortframes"]
+CASE_NAMES = ["workload", "list8", "first_fail", "lengths", "ties", "list32", "config", "shortframes", "late_pass"]
 G1 = int("171", 8)
 G2 = int("133", 8)
 
