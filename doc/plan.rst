@@ -225,8 +225,9 @@ the held configuration, which is stable by then. While the ring is in reset, and
 its reference without loading, so a ring reset never changes the core's configuration. The
 ring inverts the toggle once more, with the held configuration unchanged, when it sees the
 synchronized core reset end. After a core reset the core therefore loads the ring's held
-configuration within a few ``ring_clk`` cycles. When the core finds the ring in reset four
-cycles after its own reset ends, it keeps its defaults, which equal the ring's.
+configuration within a few ``ring_clk`` cycles. When the core, from four cycles after its own
+reset ends and before any load, finds the ring in reset, it keeps its defaults, which equal the
+ring's.
 
 **Counter transfer.** The core copies its counters into a held snapshot and inverts its request
 level whenever the request equals the synchronized acknowledge. The ring's acknowledge is a

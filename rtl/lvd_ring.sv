@@ -201,7 +201,8 @@ module lvd_ring (
   assign cfg_frame_len_m1 = (frame_length_m1 < FRAME_LENGTH_MIN) ? FRAME_LENGTH_MIN : frame_length_m1;
 
   // configuration ready
-  // a ring still in reset four cycles after the core reset will not send one, and holds the defaults
+  // A ring that is in reset from four cycles after the core reset on, before a load, will not
+  // send a configuration and holds the defaults, which the core already has.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       startup_count <= 3'd0;
@@ -210,7 +211,7 @@ module lvd_ring (
       if (startup_count != 3'd4) begin
         startup_count <= startup_count + 3'd1;
       end
-      if (cfg_load || (startup_count == 3'd3 && !ring_active)) begin
+      if (cfg_load || (startup_count >= 3'd3 && !ring_active)) begin
         cfg_ready <= 1'b1;
       end
     end

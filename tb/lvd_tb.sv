@@ -1113,6 +1113,17 @@ module lvd_tb;
     resume.push_back(frame_item(frame_default, frame_length[frame_default]));
     resume.push_back(frame_item(frame_default, frame_length[frame_default]));
     core_reset(resume, 5);
+
+    // a ring reset that starts just after a core reset ends; the core must still take a configuration
+    wait_drained();
+    resume.delete();
+    resume.push_back(frame_item(frame_default, frame_length[frame_default]));
+    resume.push_back(frame_item(frame_default, frame_length[frame_default]));
+    core_reset(resume, 5);
+    #50.0;
+    ring_acquire();
+    ring_reset_pulse();
+    ring_release();
     finish_run("");
   endtask
 
