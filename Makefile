@@ -91,3 +91,21 @@ layout-png:
 
 clean-flow:
 	rm -rf $(flow_dir)
+
+# verification
+.PHONY: test model-test bench fourstate ci
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+bench:
+	signoff run signoff/lvd.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff-bench
+
+fourstate:
+	scripts/fourstate.sh
+	scripts/fourstate.sh --bad > /dev/null
+
+test: model-test bench fourstate
+
+# what CI runs on every landing
+ci: test ci-place
