@@ -32,9 +32,17 @@ setup WNS after routing    -1.08 ns            0 ns (met)
 VDD / VSS drop estimate    0.32% / 0.32%       0.32% / 0.46%
 =========================  ==================  ==================
 
-The remaining overflow is still over ``[5]`` and ``[4]``, in the same columns. Clocks are
-unbuffered here (``clk`` has 1,464 sinks), so the figures are only a guide for the clock tree
-and routing steps. What would remove the cause is keeping eastwest nets off the upright
-memories, so that they leave the south arm's channels northwards as the plan intends: either
-the mouth registers placed at the channels' mouths, or less global routing capacity on Metal5
-over the upright memories.
+The remaining overflow is still over ``[5]`` and ``[4]``, in the same columns. The one-cut
+stacks still land a TopVia1 enclosure of 2.2 x 1.26 um on Metal5 at every pin crossing, one
+every 5.62 um along each strap pair::
+
+   VDD via via5_6_2200_2810_1_1_840_840 2975.18 308.615 2977.38 309.875
+   VSS via via5_6_2200_2810_1_1_840_840 2970.98 314.235 2973.18 315.495
+
+Also tried: a global routing region adjustment of 0.9 on Metal5 over the four upright memories,
+to push the eastwest nets into the channels. Overflow rose to 1,633 (Metal3 821, Metal5 743)
+and setup after routing to -2.37 ns, so the nets that cross have no other way, and the
+adjustment was dropped. Run 08 moved the second register stage to the channels' mouths.
+
+Clocks are unbuffered here (``clk`` has 1,464 sinks), so the figures are only a guide for the
+clock tree and routing steps.

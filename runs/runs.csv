@@ -6,4 +6,5 @@ run,date,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 05_not_timing_driven,2026-12-21,f8c36e2,detailed placement,-5.27,-848.43,-0.66,,,613521,35101
 05_timing_driven,2026-12-21,f8c36e2,detailed placement,0.97,0.00,-0.72,,,589981,33490
 06_ci_timing_driven,2026-12-21,2425022,detailed placement,0.97,0.00,-0.72,874,,589981,33490
-07_ci_final,2026-12-21,2425022+wt,detailed placement (global route checked),0.97,0.00,-0.71,452,,589493,33474
+07_ci_final,2026-12-21,53cf2be,detailed placement (global route checked),0.97,0.00,-0.71,452,,589493,33474
+08_mouth_registers,2026-12-21,53cf2be+variant,detailed placement (global route checked),0.75,0.00,-0.72,1732,,589315,33431
