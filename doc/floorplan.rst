@@ -119,9 +119,11 @@ and would shadow the rails under it from TopMetal1's stacked vias (pdngen stoppe
 PDN-0179 on such a grid). Metal5 therefore lies only where it crosses something, over the
 landscape memories, where it joins their Metal4 pins and TopMetal1 above. Over the upright
 memories, whose Metal4 pins run east-west, TopMetal1 joins the pins directly through stacked
-vias of one cut on each level, whose small Metal5 landings leave Metal5 free for signals that
-cross the memory. The memory grids keep the core grid only 1 um away from the macros, so the rails of the row
-beside a macro, which lies 5 um from it, still get their stacked vias. TopMetal2 is the
+vias of one cut on each level. Their Metal5 landings are the only obstacles to signals that
+cross an upright memory on Metal5; with one cut instead of 6 x 4 they halved the global
+routing overflow over the memories (``runs/07_global_route.rst``). The memory grids keep the
+core grid only 1 um away from the macros, so the rails of the row beside a macro, which lies
+5 um from it, still get their stacked vias. TopMetal2 is the
 chip's, whose straps (assumed every 150 um, east-west) feed the block's TopMetal1. The static
 drop limit is 3% on each rail.
 

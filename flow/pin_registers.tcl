@@ -1,6 +1,6 @@
 # Every register wired to a memory's signal pins is placed beside its pin, within 60 um of the memory's
 # pin edge, and held there through global placement, so that read data is captured and write data
-# launched next to the pins. scan_stitch.tcl releases them for timing repair and detailed placement.
+# launched next to the pins. global_place_post.tcl releases them for timing repair and detailed placement.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set depth [expr {60 * $dbu}]
