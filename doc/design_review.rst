@@ -36,7 +36,8 @@ been done.
        holds a colliding write for one cycle, and a read back starts only after the walk's last
        write has reached the macro.
      - An assertion in each two-port wrapper that no cycle reads and writes one word, exercised
-       by every list run. A planted fault with the comparator removed must fail the bench.
+       by every list run. The planted fault ``tests/faults/cand_no_hold.patch`` removes the
+       comparator, and sign-off's faults check shows that the bench then fails.
    * - D3
      - After one configuration update a ring reset alone cleared the toggle, and the core loaded
        the ring's defaults in mid-frame. After two updates a core reset alone saw no edge and

@@ -108,3 +108,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and the chains are stitched after global placement; the ports stand in the RTL with outputs tied low"
+
+# the candidate store's collision hold, whose loss only the wrapper's assertion shows
+[[fault]]
+patch = "tests/faults/cand_no_hold.patch"
+fails = "bench"

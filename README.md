@@ -30,8 +30,8 @@ from `signoff run signoff/lvd.toml --only lock,design,bench` on commit 7802fc6.
 | global route overflow | 0 | 452, over the upright memories | run 07 |
 | static IR drop | 3% per rail | not run on the workload (0.32% VDD, 0.46% VSS at a uniform activity of 0.1) | run 07 |
 | DRC, LVS, antennas | clean | not run | |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | `make bench` |
-| coverage | 90% lines and branches | 100% lines, 99.2% branches | `make bench` |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | `make bench` on commit 6dc973a |
+| coverage | 90% lines and branches | 100% lines, 99.2% branches | `make bench` on commit 6dc973a |
 
 What is open is listed in `signoff/pending`, with its figure.
 
