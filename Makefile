@@ -109,3 +109,33 @@ test: model-test bench fourstate
 
 # what CI runs on every landing
 ci: test ci-place
+
+# clock tree, routing and GDS, each stage saving its database under build/flow
+.PHONY: cts route finish gds redo-cts redo-route redo-finish
+cts:
+	$(orfs) cts
+
+route:
+	$(orfs) route
+
+finish:
+	$(orfs) finish
+
+gds:
+	$(orfs) gds
+
+# restart a stage from the saved database of the one before, without the stock dependency checks
+redo-cts:
+	$(orfs) do-cts
+
+redo-route:
+	$(orfs) do-route
+
+redo-finish:
+	$(orfs) do-finish
+	$(orfs) do-gds
+
+# global route alone, to judge a change before detailed routing
+.PHONY: redo-grt
+redo-grt:
+	$(orfs) do-5_1_grt

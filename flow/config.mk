@@ -81,3 +81,5 @@ export CTS_BUF_DISTANCE = 100
 
 # fill, without decap cells (rule M1.b)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+include $(LVD_FLOW)/backend.mk
