@@ -139,3 +139,14 @@ redo-finish:
 .PHONY: redo-grt
 redo-grt:
 	$(orfs) do-5_1_grt
+
+# detailed route, fill and the routed database, from the saved global route
+.PHONY: redo-detail-route
+redo-detail-route:
+	$(orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# figures of a saved stage: make report-stage STAGE=5_1_grt
+STAGE ?= 6_final
+.PHONY: report-stage
+report-stage:
+	set -o pipefail; export LVD_STAGE=$(STAGE); $(orfs_tcl) $(CURDIR)/flow/report_stage.tcl 2>&1 | tee $(reports)/lvd_$(STAGE).rpt

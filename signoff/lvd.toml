@@ -1,14 +1,16 @@
 include = "signoff/lvd.limits.toml"
 design = "design.json"
 
-# the flow's database; -D stage=3_place judges the placed one while the later stages are built
+# the flow's database; -D stage=3_place judges the placed one while the later stages are built,
+# and -D variant=NAME another flow variant's results
 [vars]
 stage = "6_final"
+variant = "base"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/lvd/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/lvd/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/lvd/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/lvd/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/lvd/$variant/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/lvd/$variant/6_final.gds"
 
 # scan_en and scan_mode are free in the flow; each mode holds them
 [[mode]]

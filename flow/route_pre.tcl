@@ -1,0 +1,1 @@
+source $::env(LVD_FLOW)/tie_cells.tcl
