@@ -150,3 +150,56 @@ STAGE ?= 6_final
 .PHONY: report-stage
 report-stage:
 	set -o pipefail; export LVD_STAGE=$(STAGE); $(orfs_tcl) $(CURDIR)/flow/report_stage.tcl 2>&1 | tee $(reports)/lvd_$(STAGE).rpt
+
+# picture of the routed design
+.PHONY: layout-png-routed
+layout-png-routed:
+	klayout -zz -r scripts/layout_png.py -rd def=$(results)/6_final.def \
+		-rd lefs="$(subst --lef ,,$(kit_lefs) $(sram_lefs))" -rd out=doc/layout.png
+
+# sign-off: the level from a clean start to GDS, the project's own checks, then the whole sign-off run
+.PHONY: signoff signoff-run scan-shift ir-drop
+signoff: clean-flow
+	$(MAKE) finish
+	$(MAKE) check-floorplan
+	$(MAKE) scan-shift
+	$(MAKE) fourstate
+	$(MAKE) signoff-run
+	$(MAKE) ir-drop
+
+signoff-run:
+	signoff run signoff/lvd.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --record --out build/signoff-full
+
+# the shift bench must fail on a copy of the netlist with one chain cut
+scan-shift:
+	scripts/scan_shift.sh $(FLOW_VARIANT)
+	! scripts/scan_shift.sh --bad $(FLOW_VARIANT) > /dev/null
+
+# static drop per rail from the sign-off run, against 3% of the supply
+ir-drop:
+	python3 scripts/ir_drop.py build/signoff-full
+	! python3 scripts/ir_drop.py tests/cases/ir_drop_over > /dev/null
+
+# timing ECO: the routed database of ECO_FROM is repaired and routed again in flow variant ECO_VARIANT,
+# against sign-off's extraction when ECO_SPEF names its parasitics folder
+ECO_FROM ?= base
+ECO_VARIANT ?= eco
+ECO_SPEF ?=
+eco_from := $(flow_dir)/results/ihp-sg13g2/lvd/$(ECO_FROM)
+eco_results := $(flow_dir)/results/ihp-sg13g2/lvd/$(ECO_VARIANT)
+eco_logs := $(flow_dir)/logs/ihp-sg13g2/lvd/$(ECO_VARIANT)
+.PHONY: eco eco-route redo-report
+eco:
+	mkdir -p $(eco_results) $(eco_logs)
+	cp $(eco_from)/6_final.odb $(eco_results)/eco_start.odb
+	cp $(eco_from)/6_final.sdc $(eco_results)/eco_start.sdc
+	cp $(eco_from)/1_2_yosys.v $(eco_results)/1_2_yosys.v
+	cp $(flow_dir)/logs/ihp-sg13g2/lvd/$(ECO_FROM)/3_3_place_gp.log $(eco_logs)/3_3_place_gp.log
+	$(MAKE) eco-route FLOW_VARIANT=$(ECO_VARIANT)
+	$(MAKE) redo-report FLOW_VARIANT=$(ECO_VARIANT)
+
+eco-route:
+	set -o pipefail; export LVD_ECO_SPEF=$(ECO_SPEF); $(orfs_tcl) $(CURDIR)/flow/eco.tcl 2>&1 | tee $(logs)/6_0_eco.log
+
+redo-report:
+	$(orfs) do-6_report do-gds

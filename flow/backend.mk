@@ -16,3 +16,6 @@ export SKIP_REPORT_METRICS = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_GLOBAL_ROUTE_TCL = $(LVD_FLOW)/route_pre.tcl
+
+# ECO on the routed database
+export LVD_ECO_HOLD_MARGIN = 0.1

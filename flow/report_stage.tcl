@@ -2,7 +2,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(LVD_STAGE).odb $::env(LVD_STAGE).sdc
 set_propagated_clock [all_clocks]
-if {[grt::have_routes]} {
+set spef $::env(RESULTS_DIR)/$::env(LVD_STAGE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

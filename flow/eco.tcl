@@ -1,0 +1,134 @@
+# Timing ECO on a routed database (eco_start.odb): hold and setup repair against extracted parasitics,
+# then new and moved cells are legalized and only their nets are routed again.
+# LVD_ECO_SPEF names a folder with slow_*.spef and fast_*.spef (sign-off's extraction); without it the
+# flow's own extraction serves both corners.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc read_parasitics {} {
+  if {[info exists ::env(LVD_ECO_SPEF)] && $::env(LVD_ECO_SPEF) ne ""} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner [lindex [glob $::env(LVD_ECO_SPEF)/${corner}_*.spef] 0]
+    }
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
+}
+read_parasitics
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -group_path_count 20 -format end
+
+# cells and places before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# A tree net whose loads lie over 400 um from its buffer gives those loads a slow edge
+# (157 ps at the typical corner, against 150 ps): the far loads get a buffer of their own.
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set box [[$driver getInst] getBBox]
+  set far {}
+  foreach iterm [$net getITerms] {
+    set load [[$iterm getInst] getBBox]
+    if {[$iterm isInputSignal] && abs([$load xMin] - [$box xMin]) + abs([$load yMin] - [$box yMin]) > 400 * $dbu} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] < 2} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "clock_eco_buffer_$split"]
+  set leaf [odb::dbNet_create $block "clock_eco_$split"]
+  $leaf setSigType CLOCK
+  incr split
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    set load [[$iterm getInst] getBBox]
+    incr sum_x [$load xMin]
+    incr sum_y [$load yMin]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+}
+puts "eco: $split clock buffers for far loads"
+global_connect
+estimate_parasitics -placement
+read_parasitics
+
+# slew first, with a tenth of margin on Liberty's limits, then setup and hold
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -hold -setup_margin 0.0 -hold_margin $::env(LVD_ECO_HOLD_MARGIN) -verbose
+
+# only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# the nets of every new, resized or moved cell lose their wires
+set touched [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+    continue
+  }
+  if {[dict exists $before $name]} {
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
