@@ -190,7 +190,7 @@ eco_results := $(flow_dir)/results/ihp-sg13g2/lvd/$(ECO_VARIANT)
 eco_logs := $(flow_dir)/logs/ihp-sg13g2/lvd/$(ECO_VARIANT)
 .PHONY: eco eco-route redo-report
 eco:
-	mkdir -p $(eco_results) $(eco_logs)
+	mkdir -p $(eco_results) $(eco_logs) $(flow_dir)/reports/ihp-sg13g2/lvd/$(ECO_VARIANT)
 	cp $(eco_from)/6_final.odb $(eco_results)/eco_start.odb
 	cp $(eco_from)/6_final.sdc $(eco_results)/eco_start.sdc
 	cp $(eco_from)/1_2_yosys.v $(eco_results)/1_2_yosys.v
@@ -202,4 +202,5 @@ eco-route:
 	set -o pipefail; export LVD_ECO_SPEF=$(ECO_SPEF); $(orfs_tcl) $(CURDIR)/flow/eco.tcl 2>&1 | tee $(logs)/6_0_eco.log
 
 redo-report:
+	cp $(results)/6_1_fill.sdc $(results)/6_final.sdc
 	$(orfs) do-6_report do-gds

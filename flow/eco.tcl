@@ -3,6 +3,7 @@
 # LVD_ECO_SPEF names a folder with slow_*.spef and fast_*.spef (sign-off's extraction); without it the
 # flow's own extraction serves both corners.
 source $::env(SCRIPTS_DIR)/load.tcl
+file mkdir $::env(REPORTS_DIR)
 load_design eco_start.odb eco_start.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

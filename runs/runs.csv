@@ -8,3 +8,6 @@ run,date,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 06_ci_timing_driven,2026-12-21,2425022,detailed placement,0.97,0.00,-0.72,874,,589981,33490
 07_ci_final,2026-12-21,53cf2be,detailed placement (global route checked),0.97,0.00,-0.71,452,,589493,33474
 08_mouth_registers,2026-12-21,53cf2be+variant,detailed placement (global route checked),0.75,0.00,-0.72,1732,,589315,33431
+09_clock_tree,2026-12-21,c786ee1,clock tree (cts_dev copy of run 07's placement),0.04,0.00,0.05,,,693892,36469
+10_global_route_ties,2026-12-21,de8ef2c,global route (cts_dev),0.13,0.00,0.05,0,,696056,36704
+11_route_signoff,2026-12-21,de8ef2c,GDS and full sign-off (cts_dev),0.42,0.00,-0.21,0,,696372,36762

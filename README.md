@@ -7,10 +7,11 @@ checked by CRC-16, and the first passing candidate leaves on an 8-bit AXI4-Strea
 built in IHP SG13G2 at 115 MHz as one flat level with ten SRAMs, in an L-shaped outline with a
 notch for the demodulator at its southwest corner.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The picture is the placed design of the base outline (memories grey, standard cells green, the
-notch pink, Metal5 and TopMetal1 straps red, pins blue).
+The picture is the routed design of the base outline, before its timing ECO (memories grey,
+standard cells green, the notch pink, Metal5 straps and wires gold, TopMetal1 straps red, pins
+blue).
 
 ## Status
 
