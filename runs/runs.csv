@@ -11,3 +11,4 @@ run,date,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 09_clock_tree,2026-12-21,c786ee1,clock tree (cts_dev copy of run 07's placement),0.04,0.00,0.05,,,693892,36469
 10_global_route_ties,2026-12-21,de8ef2c,global route (cts_dev),0.13,0.00,0.05,0,,696056,36704
 11_route_signoff,2026-12-21,de8ef2c,GDS and full sign-off (cts_dev),0.42,0.00,-0.21,0,,696372,36762
+12_eco,2026-12-21,eba9c35,timing ECO on the routed database and full sign-off (eco),0.43,0.00,-0.06,0,,705274,37300
