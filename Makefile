@@ -157,14 +157,16 @@ layout-png-routed:
 	klayout -zz -r scripts/layout_png.py -rd def=$(results)/6_final.def \
 		-rd lefs="$(subst --lef ,,$(kit_lefs) $(sram_lefs))" -rd out=doc/layout.png
 
-# sign-off: the level from a clean start to GDS, the project's own checks, then the whole sign-off run
+# sign-off: the level from a clean start to GDS, the timing ECO on it (flow variant base_eco), the
+# project's own checks, then the whole sign-off run
 .PHONY: signoff signoff-run scan-shift ir-drop
 signoff: clean-flow
 	$(MAKE) finish
+	$(MAKE) eco ECO_FROM=base ECO_VARIANT=base_eco
 	$(MAKE) check-floorplan
-	$(MAKE) scan-shift
+	$(MAKE) scan-shift FLOW_VARIANT=base_eco
 	$(MAKE) fourstate
-	$(MAKE) signoff-run
+	$(MAKE) signoff-run FLOW_VARIANT=base_eco
 	$(MAKE) ir-drop
 
 signoff-run:
