@@ -3,8 +3,6 @@
 # 0.3 ns ahead of their pin registers (cts_pre.tcl, cts_post.tcl); the hook repairs timing itself
 export LVD_SDC = $(LVD_ROOT)/constraints/lvd.sdc
 export LVD_MEMORY_CLOCK_LEAD = 0.3
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LVD_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(LVD_FLOW)/cts_post.tcl

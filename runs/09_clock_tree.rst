@@ -36,7 +36,10 @@ u_sym_ram             28          0.283       0.594       1.039       clknet_3_4
 The lead is 0.28 to 0.34 ns at the fast corner, as planned, and 0.59 to 0.78 ns at the slow
 corner, where the buffers are slower. The tree of ``clk`` is deep: the register tree has 15
 buffer levels and 326 buffers, and the gates' tree 9 levels, so the registers' latency is about
-1.4 ns at the fast corner and 3.1 ns at the slow one.
+1.4 ns at the fast corner and 3.1 ns at the slow one (measured again on the saved tree)::
+
+   clk register clock arrival, fast: 1.232 to 1.685, mean 1.434; slow: 2.754 to 3.425, mean 3.092
+   ring_clk register clock arrival, fast: 0.963 to 1.001, mean 0.973; slow: 1.708 to 1.772, mean 1.724
 
 With the tree built, the constraints read again (port budgets against the mean arrival) and
 before repair, the worst setup paths ended at clock gate enables and scan enables::
