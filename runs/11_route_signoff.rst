@@ -43,3 +43,7 @@ arrives later at the capture register than placement estimates gave. The slow cl
 from a tree net whose buffer at x = 1248 drives leaf buffers and registers 570 to 850 um west.
 The memory pin's slew comes from a pin register 395 um from ``A_WEN``, driven by its own
 ``sg13g2_sdfrbpq_1``. Static drop was 0.26% on VDD and 0.09% on VSS, and LVS passed.
+
+DRC ran the kit's main deck and its extra rules in tiles. After 50 minutes the main deck (front
+end, back end, wells) and three of the six extra tiles had finished with no marker; the other
+three had not ended when this record was written, so the run's verdict is not recorded here.

@@ -44,3 +44,7 @@ extracted again, so the margin of 0.1 ns did not hold on this path. A second rou
 database (``make eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_SPEF=build/signoff-eco/parasitics``)
 was not run. The scan shift bench passes all five chains on this netlist and fails on the copy
 with chain 2 cut.
+
+Every check of this run but ``drc`` and ``lvs`` had finished when this record was written:
+``slack`` and ``gatesim`` and ``rtl`` fail as above and in ``signoff/pending``, all others pass,
+and the static drop is 0.26% on VDD and 0.10% on VSS (``scripts/ir_drop.py``).
