@@ -86,7 +86,9 @@ been done.
      - Each SRAM clock pin is clocked about 0.3 ns ahead of its pin registers. The remaining hold
        cells and about 2,000 tie cells are counted in the size estimate.
      - Fast-corner hold on every SRAM input after the clock tree, with the number of hold cells
-       added. Not run yet.
+       added. Run 09 clocks each memory 0.28 to 0.34 ns ahead at the fast corner and adds 374
+       hold buffers on memory inputs. The slow corner's hold on ``A_DIN`` (0.85 to 1.05 ns in
+       the kit's slow view) is larger than the plan assumed, and the same repair covers it.
    * - R1
      - The ring changes the frame length from 512 to 256 while frame A is read out and frame B
        is complete in the other bank. Decoding B with the new length starts its walk in
