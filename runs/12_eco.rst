@@ -48,3 +48,6 @@ with chain 2 cut.
 Every check of this run but ``drc`` and ``lvs`` had finished when this record was written:
 ``slack`` and ``gatesim`` and ``rtl`` fail as above and in ``signoff/pending``, all others pass,
 and the static drop is 0.26% on VDD and 0.10% on VSS (``scripts/ir_drop.py``).
+
+LVS of this run's GDS passed later (12 of 12 items, 1,388 s); DRC was still running when the
+session's results were taken.

@@ -43,7 +43,7 @@ from `make bench` on commit 6dc973a.
 | power | none set | about 69.8 mW on the workload, typical corner | run 12 |
 | global route overflow, router markers | 0 | 0, 0 | run 11 |
 | antennas | clean | clean | run 12 |
-| LVS | clean | clean | run 11 |
+| LVS | clean | clean | runs 11 and 12 |
 | DRC | clean | not finished: main deck and three of six extra-rule tiles clean on run 11 | run 11 |
 | gate-level bench, RTL match | pass | fail on the stale netlist, pass on the rebuilt placement | run 12, rebuild of 6eaa6c4 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | `make bench` |
