@@ -12,3 +12,4 @@ run,date,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 10_global_route_ties,2026-12-21,de8ef2c,global route (cts_dev),0.13,0.00,0.05,0,,696056,36704
 11_route_signoff,2026-12-21,de8ef2c,GDS and full sign-off (cts_dev),0.42,0.00,-0.21,0,,696372,36762
 12_eco,2026-12-21,eba9c35,timing ECO on the routed database and full sign-off (eco),0.43,0.00,-0.06,0,,705274,37300
+13_rebuild,2026-12-21,6eaa6c4,GDS (base from synthesis, no ECO; sign-off without lock/drc/lvs/ir),0.77,0.00,-0.136,0,,,

@@ -18,8 +18,8 @@ blue).
 Not signed off. The block is routed, filled and streamed to GDS on the first estimate of the
 outline, and a first full sign-off run has judged it: every check that finished passes except
 one hold endpoint at the fast corner, and two checks (`gatesim`, `rtl`) that fail because the
-routed layout was synthesized before the last RTL change. A placement rebuilt from the current
-RTL passes both. DRC had not finished when these figures were taken. Each miss stands in
+routed layout was synthesized before the last RTL change. The level rebuilt from the frozen RTL
+(run 13) passes both, and awaits its timing ECO. DRC had not finished when these figures were taken. Each miss stands in
 `signoff/pending` with its figure.
 
 RTL freeze is declared at commit 7802fc6: the routed run called for no RTL change, and later
@@ -45,7 +45,7 @@ from `make bench` on commit 6dc973a.
 | antennas | clean | clean | run 12 |
 | LVS | clean | clean | runs 11 and 12 |
 | DRC | clean | not finished: main deck and three of six extra-rule tiles clean on run 11 | run 11 |
-| gate-level bench, RTL match | pass | fail on the stale netlist, pass on the rebuilt placement | run 12, rebuild of 6eaa6c4 |
+| gate-level bench, RTL match | pass | fail on run 12's stale netlist, pass on run 13 (24 of 24, 6 of 6) | runs 12 and 13 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | `make bench` |
 | coverage | 90% lines and branches | 100% lines, 99.2% branches | `make bench` |
 
