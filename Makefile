@@ -3,6 +3,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 8
 FLOW_VARIANT ?= base
+# the outline, as flow/config.mk chooses it
+LVD_OUTLINE ?= $(if $(filter sized%,$(FLOW_VARIANT)),sized,estimate)
+outline := flow/outline_$(LVD_OUTLINE).mk
 export FLOW_HOME PDK_ROOT
 
 flow_dir := $(CURDIR)/build/flow
@@ -13,7 +16,7 @@ objects := $(flow_dir)/objects/ihp-sg13g2/lvd/$(FLOW_VARIANT)
 
 orfs := env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(flow_dir) \
-	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+	FLOW_VARIANT=$(FLOW_VARIANT) LVD_OUTLINE=$(LVD_OUTLINE) NUM_CORES=$(NUM_CORES)
 
 # an openroad script in the flow's environment
 orfs_tcl = $(orfs) vars >/dev/null && cd $(flow_dir) && source $(objects)/vars.sh 2>/dev/null && \
@@ -62,14 +65,15 @@ grt-check:
 check-logs:
 	scripts/check_flow_logs.sh $(logs) $(reports)/lvd_place.rpt
 
+CHECK_STAGE ?= 3_place
 check-floorplan:
-	openroad -python -no_init scripts/check_floorplan.py flow/config.mk $(results)/3_place.odb
+	openroad -python -no_init scripts/check_floorplan.py --outline $(outline) flow/config.mk $(results)/$(CHECK_STAGE).odb
 
 # the check must fail on a macro placed in the strip
 check-floorplan-bad:
 	mkdir -p build
 	! openroad -python -no_init scripts/check_floorplan.py --only macros $(kit_lefs) $(sram_lefs) \
-		flow/config.mk tests/cases/floorplan_macro_in_strip.def > build/check_floorplan_bad.log 2>&1
+		--outline flow/outline_estimate.mk flow/config.mk tests/cases/floorplan_macro_in_strip.def > build/check_floorplan_bad.log 2>&1
 	grep "FAIL macros: .*outside the strip" build/check_floorplan_bad.log
 
 signoff-early:

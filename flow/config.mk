@@ -44,13 +44,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-# the L's bounding box; the southwest quarter of the core is the notch
-export DIE_AREA = 0 0 3540.00 1780.38
-export CORE_AREA = 10.08 11.34 3529.92 1769.04
-export LVD_NOTCH = 1760 880
-export LVD_STRIP = 1760 2420
+# the L's bounding box, whose southwest quarter of the core is the notch, from one of two outlines:
+# estimate (the first estimate) or sized (42% over the L at RTL freeze); flow variants whose name
+# begins with "sized" take the sized one
+LVD_OUTLINE ?= $(if $(filter sized%,$(FLOW_VARIANT)),sized,estimate)
+include $(LVD_FLOW)/outline_$(LVD_OUTLINE).mk
 export LVD_UTILIZATION_TARGET = 42
-export LVD_OUTLINE_FROZEN = 0
 export MAKE_TRACKS = $(LVD_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(LVD_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(LVD_FLOW)/floorplan.tcl

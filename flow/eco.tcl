@@ -81,6 +81,36 @@ read_parasitics
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin $::env(LVD_ECO_HOLD_MARGIN) -verbose
 
+# repair_timing can leave a few hold endpoints (RSZ-0064): each endpoint still under the margin whose
+# setup slack exceeds a slow-corner delay cell by the setup margin gets a delay cell at its load pin
+proc residual_hold {margin cell setup_need} {
+  # a later search frees the paths of an earlier one: names and slacks are copied out first
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  set pins {}
+  foreach {name hold} $ends {
+    set setup [get_property [find_timing_paths -to [get_pins $name] -path_delay max] slack]
+    if {$setup < $setup_need} {
+      puts "eco: hold at $name left, [format %.3f $hold] ns, setup slack [format %.3f $setup] ns"
+      continue
+    }
+    lappend pins $name
+  }
+  set count 0
+  foreach name $pins {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name "hold_eco_$count" -net_name "hold_eco_net_$count"
+    incr count
+  }
+  puts "eco: $count delay cells for hold endpoints that repair_timing left"
+  return $count
+}
+if {[residual_hold $::env(LVD_ECO_HOLD_MARGIN) sg13g2_dlygate4sd1_1 1.5] > 0} {
+  estimate_parasitics -placement
+  report_worst_slack -min
+}
+
 # only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {

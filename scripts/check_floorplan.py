@@ -1,4 +1,4 @@
-# openroad -python -no_init scripts/check_floorplan.py [--only GROUPS] [--lef FILE ...] [-v] CONFIG DATABASE
+# openroad -python -no_init scripts/check_floorplan.py [--only GROUPS] [--lef FILE ...] [--outline FILE] [-v] CONFIG DATABASE
 
 import argparse
 import os
@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("config", help="flow/config.mk")
 parser.add_argument("database", help=".odb, or .def with --lef")
 parser.add_argument("--lef", action="append", default=[])
+parser.add_argument("--outline", help="the outline's settings (flow/outline_NAME.mk), read after CONFIG")
 parser.add_argument("--limits", default="signoff/lvd.limits.toml")
 parser.add_argument("--only", default="settings,notch,macros,pins,utilization,scan")
 parser.add_argument("-v", "--verbose", action="store_true")
@@ -39,10 +40,13 @@ def note(group, text):
 
 # settings, as written in the flow's configuration
 settings = {}
-for line in open(args.config):
-    match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-    if match:
-        settings[match.group(1)] = match.group(2)
+for path in [args.config] + ([args.outline] if args.outline else []):
+    for line in open(path):
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+for key in ("DIE_AREA", "CORE_AREA", "LVD_NOTCH", "LVD_STRIP"):
+    check("settings", key in settings, f"{key} is set (give the outline's settings with --outline)")
 limits = tomllib.load(open(args.limits, "rb"))
 top_layer = limits["routing"]["top_layer"]
 check("settings", settings.get("MAX_ROUTING_LAYER") == top_layer,
@@ -239,11 +243,13 @@ utilization = 100.0 * (cell_area + macro_area) / l_area
 target = float(settings.get("LVD_UTILIZATION_TARGET", "42"))
 note("utilization", f"{utilization:.1f}% over the L ({cell_count} cells, {um(um(cell_area)):.0f} um2 of cells, "
      f"{um(um(macro_area)):.0f} um2 of macros, {um(um(l_area)):.0f} um2 of L core)")
-# the outline is sized to the target at RTL freeze; until then the figure is only reported
-if settings.get("LVD_OUTLINE_FROZEN", "0") == "1":
+# the outline is sized to the target at RTL freeze, against the cell area after the tree, repair
+# and ECO; until then, and on a database before the tree, the figure is only reported
+routed = os.path.basename(args.database).startswith(("5_", "6_"))
+if settings.get("LVD_OUTLINE_FROZEN", "0") == "1" and routed:
     check("utilization", abs(utilization - target) <= 1.0, f"utilization {utilization:.1f}% is within 1 point of {target:.0f}%")
 else:
-    note("utilization", f"target {target:.0f}% once the outline is frozen (LVD_OUTLINE_FROZEN)")
+    note("utilization", f"target {target:.0f}% on a routed database of a frozen outline (LVD_OUTLINE_FROZEN)")
 
 
 # scan chains: from each scan_in pin through buffers to the flops' scan inputs, to a scan_out pin
@@ -252,11 +258,11 @@ def loads(net):
 
 
 def through_buffers(net):
-    """Nets reached from a net through buffers and inverters."""
+    """Nets reached from a net through buffers, inverters and delay cells."""
     reached = [net]
     for iterm in loads(net):
         inst = iterm.getInst()
-        if re.match(r"sg13g2_(buf|inv)_", inst.getMaster().getName()):
+        if re.match(r"sg13g2_(buf|inv|dlygate4sd[123]|dlyb)_", inst.getMaster().getName()):
             output = next(t for t in inst.getITerms() if t.isOutputSignal())
             reached += through_buffers(output.getNet())
     return reached
