@@ -24,6 +24,7 @@ orfs_tcl = $(orfs) vars >/dev/null && cd $(flow_dir) && source $(objects)/vars.s
 
 sram_lefs := $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
 	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+site_lef := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 kit_lefs := --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 .PHONY: synth floorplan gp place redo-synth redo-floorplan redo-place report-place grt-check check-logs check-floorplan check-floorplan-bad \
@@ -161,20 +162,36 @@ layout-png-routed:
 	klayout -zz -r scripts/layout_png.py -rd def=$(results)/6_final.def \
 		-rd lefs="$(subst --lef ,,$(kit_lefs) $(sram_lefs))" -rd out=doc/layout.png
 
-# sign-off: the level from a clean start to GDS, the timing ECO on it (flow variant base_eco), the
-# project's own checks, then the whole sign-off run
-.PHONY: signoff signoff-run scan-shift ir-drop
+# sign-off: the level of FLOW_VARIANT (base, or sized for the sized outline) from a clean start to
+# GDS, two rounds of the timing ECO (variants V_eco and V_eco2), the project's own checks, then the
+# whole sign-off run of the second round's result
+.PHONY: signoff signoff-run signoff-extract eco-round scan-shift ir-drop
 signoff: clean-flow
 	$(MAKE) finish
-	$(MAKE) eco ECO_FROM=base ECO_VARIANT=base_eco
+	$(MAKE) eco-round ECO_FROM=$(FLOW_VARIANT) ECO_VARIANT=$(FLOW_VARIANT)_eco
+	$(MAKE) eco-round ECO_FROM=$(FLOW_VARIANT)_eco ECO_VARIANT=$(FLOW_VARIANT)_eco2
 	$(MAKE) check-floorplan
-	$(MAKE) scan-shift FLOW_VARIANT=base_eco
+	$(MAKE) check-floorplan FLOW_VARIANT=$(FLOW_VARIANT)_eco2 CHECK_STAGE=6_final
+	$(MAKE) scan-shift FLOW_VARIANT=$(FLOW_VARIANT)_eco2
 	$(MAKE) fourstate
-	$(MAKE) signoff-run FLOW_VARIANT=base_eco
-	$(MAKE) ir-drop
+	$(MAKE) signoff-run FLOW_VARIANT=$(FLOW_VARIANT)_eco2
+	$(MAKE) ir-drop FLOW_VARIANT=$(FLOW_VARIANT)_eco2
 
+signoff_out = build/signoff-$(FLOW_VARIANT)
 signoff-run:
-	signoff run signoff/lvd.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --record --out build/signoff-full
+	signoff run signoff/lvd.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --record --out $(signoff_out)
+
+# sign-off's extraction of a routed variant, for the ECO: its slack check may fail (exit 1),
+# but the parasitics of both corners must be there
+signoff-extract:
+	signoff run signoff/lvd.toml --only slack -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) \
+		--out build/signoff-extract-$(FLOW_VARIANT) > build/signoff-extract-$(FLOW_VARIANT).log; test $$? -le 1
+	ls build/signoff-extract-$(FLOW_VARIANT)/parasitics/slow_*.spef build/signoff-extract-$(FLOW_VARIANT)/parasitics/fast_*.spef
+
+# one ECO round against sign-off's extraction of ECO_FROM
+eco-round:
+	$(MAKE) signoff-extract FLOW_VARIANT=$(ECO_FROM)
+	$(MAKE) eco ECO_SPEF=$(CURDIR)/build/signoff-extract-$(ECO_FROM)/parasitics
 
 # the shift bench must fail on a copy of the netlist with one chain cut
 scan-shift:
@@ -183,8 +200,17 @@ scan-shift:
 
 # static drop per rail from the sign-off run, against 3% of the supply
 ir-drop:
-	python3 scripts/ir_drop.py build/signoff-full
+	python3 scripts/ir_drop.py $(signoff_out)
 	! python3 scripts/ir_drop.py tests/cases/ir_drop_over > /dev/null
+
+# abstract of a routed variant: the flow's abstract with the notch cut out and the L as its
+# OVERLAP outline, then its check, which must fail on the flow's abstract as written
+.PHONY: abstract
+abstract:
+	LVD_ABSTRACT_IN=$(results)/6_final.odb LVD_ABSTRACT_OUT=$(results)/lvd_rect.lef openroad -no_init -exit flow/abstract.tcl
+	python3 scripts/abstract_lef.py $(results)/lvd_rect.lef $$(cat $(results)/lvd_rect.lef.notch) $(results)/lvd.lef
+	python3 scripts/check_abstract.py --site-lef $(site_lef) flow/config.mk $(outline) $(results)/lvd.lef
+	! python3 scripts/check_abstract.py --site-lef $(site_lef) flow/config.mk $(outline) $(results)/lvd_rect.lef > /dev/null
 
 # timing ECO: the routed database of ECO_FROM is repaired and routed again in flow variant ECO_VARIANT,
 # against sign-off's extraction when ECO_SPEF names its parasitics folder

@@ -3,8 +3,8 @@ Floorplan, power grid and pins
 
 The block is one flat level in an L-shaped outline. Its database holds a rectangular die equal
 to the L's bounding box, and the missing southwest quarter, the notch, is kept empty inside it.
-The sizes below are the first estimate, which the flow uses until the outline is set at RTL
-freeze. All coordinates are in um from the die's lower left corner.
+The sizes below are the first estimate, which the ``base`` flow variant uses; the outline
+sized at RTL freeze follows it. All coordinates are in um from the die's lower left corner.
 
 Outline
 -------
@@ -39,8 +39,42 @@ cells may lie in that strip, so every memory keeps its place in both outlines.
 Utilization is measured over the L: placed standard cells without fill and decap, plus the
 memories, over the L core area. The target is 42% at RTL freeze, which leaves
 0.42 x 4,636,580 - 1,439,951 = 507,000 um2 for standard cells after repair. The outline is
-re-sized to that target at freeze; until then ``scripts/check_floorplan.py`` only reports the
-figure.
+re-sized to that target at freeze (below). ``scripts/check_floorplan.py`` reports the figure on
+every database, and holds it within one point of 42% only on a routed database of the sized
+outline, since the tree and repair add cells after placement.
+
+Sized outline
+-------------
+
+At RTL freeze the outline is sized for 42% over the L at the cell area of the routed run 12
+(705,274 um2 of standard cells after the tree, repair and ECO, without fill; 1,439,951 um2 of
+memories): an L core of 2,145,225 / 0.42 = 5,107,679 um2. The bounding box stays 2:1 and the
+notch stays a quarter of the core. ``flow/outline_sized.mk`` holds the figures, and flow
+variants whose name begins with ``sized`` use it; ``flow/outline_estimate.mk`` holds the first
+estimate, which the ``base`` variant uses.
+
+=================  ===========================  =====================================
+item               extent                       derivation
+=================  ===========================  =====================================
+die                0 to 3710.88, 0 to 1871.10   core plus the same margins
+core               10.08 to 3700.80,            3,690.6 um rounded up to 7,689 sites,
+                   11.34 to 1859.76             half of it up to 489 rows
+notch              x < 1855.68, y < 937.44      half the core's width and height,
+                                                rounded out to 3,845 sites and 245 rows
+strip              x 1855.68 to 2545.92         one eighth of the L core over the
+                                                notch's height, 690.10 um, rounded up
+                                                to 1,438 sites
+L core area        5,112,791 um2                42.0% at run 12's cell area
+die area           6,943,428 um2                3,710.88 x 1,871.10 um
+=================  ===========================  =====================================
+
+The memories take their places by the same rules as in the first estimate (table below), from
+the sized core and notch: ``u_met_ram[0]`` and ``[1]`` at y = 1668.42, ``[2]`` and ``[3]`` on
+the notch at y = 937.44, ``[4]``, ``[5]`` and ``[6]`` at x = 2726.78, 3118.12 and 3509.46 on
+the south edge, ``[7]`` at (3509.46, 1075.28), ``u_cand_ram`` at (2623.97, 1639.99) and
+``u_sym_ram`` at (2623.97, 977.44). The west channel widens to 539.64 um and the gap between
+``[4]`` and the strip to 180.86 um. ``scripts/check_floorplan.py`` passes on the placed
+database of the sized variant (settings, notch, macros, pins and scan; run 14).
 
 Memories
 --------

@@ -154,7 +154,8 @@ dict for {name net} $touched {
 puts "eco: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {[repair_antennas]} {
+# rerouted nets can break the antenna rule again after a repair: up to three rounds
+for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas

@@ -3,9 +3,13 @@
 import argparse
 import os
 import re
+import sys
 import tomllib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from outline import notch_corner, read_settings  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("config", help="flow/config.mk")
@@ -39,12 +43,7 @@ def note(group, text):
 
 
 # settings, as written in the flow's configuration
-settings = {}
-for path in [args.config] + ([args.outline] if args.outline else []):
-    for line in open(path):
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+settings = read_settings([args.config] + ([args.outline] if args.outline else []))
 for key in ("DIE_AREA", "CORE_AREA", "LVD_NOTCH", "LVD_STRIP"):
     check("settings", key in settings, f"{key} is set (give the outline's settings with --outline)")
 limits = tomllib.load(open(args.limits, "rb"))
@@ -79,9 +78,7 @@ die_setting = [round(float(v) * dbu) for v in settings["DIE_AREA"].split()]
 core_x, core_y, core_right, core_top = [round(float(v) * dbu) for v in settings["CORE_AREA"].split()]
 check("settings", [die.xMin(), die.yMin(), die.xMax(), die.yMax()] == die_setting, "the die is the DIE_AREA rectangle")
 site = next(s for lib in db.getLibs() for s in lib.getSites() if s.getName() == "CoreSite")
-notch_width, notch_height = [float(v) for v in settings["LVD_NOTCH"].split()]
-notch_x = core_x + -(-round(notch_width * dbu) // site.getWidth()) * site.getWidth()
-notch_y = core_y + -(-round(notch_height * dbu) // site.getHeight()) * site.getHeight()
+notch_x, notch_y = notch_corner(settings, dbu, site.getWidth(), site.getHeight())
 strip_x1, strip_x2 = [core_x + round(float(v) * dbu) for v in settings["LVD_STRIP"].split()]
 notch = (die.xMin(), die.yMin(), notch_x, notch_y)
 print(f"notch x < {um(notch_x)} um, y < {um(notch_y)} um; strip {um(strip_x1)} to {um(strip_x2)} um")
