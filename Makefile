@@ -4,7 +4,7 @@ PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 # the outline, as flow/config.mk chooses it
-LVD_OUTLINE ?= $(if $(filter sized%,$(FLOW_VARIANT)),sized,estimate)
+LVD_OUTLINE ?= $(if $(filter reduced%,$(FLOW_VARIANT)),reduced,$(if $(filter sized%,$(FLOW_VARIANT)),sized,estimate))
 outline := flow/outline_$(LVD_OUTLINE).mk
 export FLOW_HOME PDK_ROOT
 
@@ -211,6 +211,20 @@ abstract:
 	python3 scripts/abstract_lef.py $(results)/lvd_rect.lef $$(cat $(results)/lvd_rect.lef.notch) $(results)/lvd.lef
 	python3 scripts/check_abstract.py --site-lef $(site_lef) flow/config.mk $(outline) $(results)/lvd.lef
 	! python3 scripts/check_abstract.py --site-lef $(site_lef) flow/config.mk $(outline) $(results)/lvd_rect.lef > /dev/null
+
+# the reduced outline's pins against the full outline's (design review D5): north, west and east
+# pins unchanged, the symbol pins moved with the notch's edge; the comparison of the full outline
+# with itself must fail, since its symbol pins do not move
+FULL_VARIANT ?= sized_eco2
+REDUCED_VARIANT ?= reduced_eco2
+full_def = $(flow_dir)/results/ihp-sg13g2/lvd/$(FULL_VARIANT)/6_final.def
+reduced_def = $(flow_dir)/results/ihp-sg13g2/lvd/$(REDUCED_VARIANT)/6_final.def
+.PHONY: compare-pins
+compare-pins:
+	python3 scripts/compare_pins.py --site-lef $(site_lef) flow/config.mk flow/outline_sized.mk flow/outline_reduced.mk \
+		$(full_def) $(reduced_def)
+	! python3 scripts/compare_pins.py --site-lef $(site_lef) flow/config.mk flow/outline_sized.mk flow/outline_reduced.mk \
+		$(full_def) $(full_def) > /dev/null
 
 # timing ECO: the routed database of ECO_FROM is repaired and routed again in flow variant ECO_VARIANT,
 # against sign-off's extraction when ECO_SPEF names its parasitics folder

@@ -45,9 +45,9 @@ export SYNTH_HIERARCHICAL = 0
 
 # floorplan
 # the L's bounding box, whose southwest quarter of the core is the notch, from one of two outlines:
-# estimate (the first estimate) or sized (42% over the L at RTL freeze); flow variants whose name
-# begins with "sized" take the sized one
-LVD_OUTLINE ?= $(if $(filter sized%,$(FLOW_VARIANT)),sized,estimate)
+# estimate (the first estimate), sized (42% over the L at RTL freeze) or reduced (the sized one with
+# the strip given up); flow variants whose name begins with "sized" or "reduced" take that outline
+LVD_OUTLINE ?= $(if $(filter reduced%,$(FLOW_VARIANT)),reduced,$(if $(filter sized%,$(FLOW_VARIANT)),sized,estimate))
 include $(LVD_FLOW)/outline_$(LVD_OUTLINE).mk
 export LVD_UTILIZATION_TARGET = 42
 export MAKE_TRACKS = $(LVD_FLOW)/tracks.tcl

@@ -37,9 +37,16 @@ foreach inst [$block getInsts] {
 }
 
 # north: clock at the L's centroid, reset east of it, the stream west of it
+# the reduced outline places its north pins from the full outline's notch (LVD_PIN_NOTCH, its
+# width in um, rounded out to whole sites as the notch is), so that they keep their coordinates
+set notch_east [$notch xMax]
+if {[info exists ::env(LVD_PIN_NOTCH)] && $::env(LVD_PIN_NOTCH) ne ""} {
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set notch_east [expr {[$core xMin] + int(ceil($::env(LVD_PIN_NOTCH) * $dbu / $site_width)) * $site_width}]
+}
 set core_area [expr {double([$core dx]) * [$core dy]}]
-set notch_area [expr {double([$notch xMax] - [$core xMin]) * ([$notch yMax] - [$core yMin])}]
-set centroid [expr {(($core_area * ([$core xMin] + [$core xMax]) - $notch_area * ([$core xMin] + [$notch xMax])) / 2.0 / ($core_area - $notch_area)) / $dbu}]
+set notch_area [expr {double($notch_east - [$core xMin]) * ([$notch yMax] - [$core yMin])}]
+set centroid [expr {(($core_area * ([$core xMin] + [$core xMax]) - $notch_area * ([$core xMin] + $notch_east)) / 2.0 / ($core_area - $notch_area)) / $dbu}]
 set clock_x [track $centroid 0.48]
 set north_y [expr {$die_top - 0.5}]
 place_pin -pin_name clk -layer Metal2 -location [list $clock_x $north_y] -pin_size {0.2 1.0}
