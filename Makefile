@@ -2,7 +2,8 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 8
-FLOW_VARIANT ?= base
+# sized: the outline sized at RTL freeze, the design's; base: the first estimate (runs 01 to 14)
+FLOW_VARIANT ?= sized
 # the outline, as flow/config.mk chooses it
 LVD_OUTLINE ?= $(if $(filter reduced%,$(FLOW_VARIANT)),reduced,$(if $(filter sized%,$(FLOW_VARIANT)),sized,estimate))
 outline := flow/outline_$(LVD_OUTLINE).mk
@@ -78,7 +79,7 @@ check-floorplan-bad:
 	grep "FAIL macros: .*outside the strip" build/check_floorplan_bad.log
 
 signoff-early:
-	signoff run signoff/lvd.toml --early $(results)/3_place.odb --out build/signoff-early
+	signoff run signoff/lvd.toml -D variant=$(FLOW_VARIANT) --early $(results)/3_place.odb --out build/signoff-early
 
 # CI: the flow through placement from a clean start, then its checks
 ci-place: clean-flow
@@ -162,7 +163,7 @@ layout-png-routed:
 	klayout -zz -r scripts/layout_png.py -rd def=$(results)/6_final.def \
 		-rd lefs="$(subst --lef ,,$(kit_lefs) $(sram_lefs))" -rd out=doc/layout.png
 
-# sign-off: the level of FLOW_VARIANT (base, or sized for the sized outline) from a clean start to
+# sign-off: the level of FLOW_VARIANT (sized, base for the first estimate, or reduced) from a clean start to
 # GDS, two rounds of the timing ECO (variants V_eco and V_eco2), the project's own checks, then the
 # whole sign-off run of the second round's result
 .PHONY: signoff signoff-run signoff-extract eco-round scan-shift ir-drop
@@ -206,11 +207,14 @@ ir-drop:
 # abstract of a routed variant: the flow's abstract with the notch cut out and the L as its
 # OVERLAP outline, then its check, which must fail on the flow's abstract as written
 .PHONY: abstract
+# (a folder of its own: KLayout reads every LEF beside a DEF that it streams)
+abstract_dir = $(results)/abstract
 abstract:
-	LVD_ABSTRACT_IN=$(results)/6_final.odb LVD_ABSTRACT_OUT=$(results)/lvd_rect.lef openroad -no_init -exit flow/abstract.tcl
-	python3 scripts/abstract_lef.py $(results)/lvd_rect.lef $$(cat $(results)/lvd_rect.lef.notch) $(results)/lvd.lef
-	python3 scripts/check_abstract.py --site-lef $(site_lef) flow/config.mk $(outline) $(results)/lvd.lef
-	! python3 scripts/check_abstract.py --site-lef $(site_lef) flow/config.mk $(outline) $(results)/lvd_rect.lef > /dev/null
+	mkdir -p $(abstract_dir)
+	LVD_ABSTRACT_IN=$(results)/6_final.odb LVD_ABSTRACT_OUT=$(abstract_dir)/lvd_rect.lef openroad -no_init -exit flow/abstract.tcl
+	python3 scripts/abstract_lef.py $(abstract_dir)/lvd_rect.lef $$(cat $(abstract_dir)/lvd_rect.lef.notch) $(abstract_dir)/lvd.lef
+	python3 scripts/check_abstract.py --site-lef $(site_lef) flow/config.mk $(outline) $(abstract_dir)/lvd.lef
+	! python3 scripts/check_abstract.py --site-lef $(site_lef) flow/config.mk $(outline) $(abstract_dir)/lvd_rect.lef > /dev/null
 
 # the reduced outline's pins against the full outline's (design review D5): north, west and east
 # pins unchanged, the symbol pins moved with the notch's edge; the comparison of the full outline
@@ -228,8 +232,8 @@ compare-pins:
 
 # timing ECO: the routed database of ECO_FROM is repaired and routed again in flow variant ECO_VARIANT,
 # against sign-off's extraction when ECO_SPEF names its parasitics folder
-ECO_FROM ?= base
-ECO_VARIANT ?= eco
+ECO_FROM ?= sized
+ECO_VARIANT ?= sized_eco
 ECO_SPEF ?=
 eco_from := $(flow_dir)/results/ihp-sg13g2/lvd/$(ECO_FROM)
 eco_results := $(flow_dir)/results/ihp-sg13g2/lvd/$(ECO_VARIANT)

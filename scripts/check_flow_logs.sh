@@ -12,6 +12,11 @@ fail() {
   status=1
 }
 
+# a log or report that is missing or empty fails, since nothing in it could be read
+for file in "$logs"/2_1_floorplan.log "$logs"/2_2_floorplan_macro.log "$logs"/2_4_floorplan_pdn.log "$logs"/3_3_place_gp.log "$report"; do
+  [ -s "$file" ] || fail "missing or empty file" "$file"
+done
+
 found=$(grep -H "unconstrained endpoints" "$logs"/2_1_floorplan.log "$report")
 [ -n "$found" ] && fail "unconstrained endpoints" "$found"
 

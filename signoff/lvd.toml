@@ -1,11 +1,13 @@
 include = "signoff/lvd.limits.toml"
 design = "design.json"
 
-# the flow's database; -D stage=3_place judges the placed one while the later stages are built,
-# and -D variant=NAME another flow variant's results
+# the flow's database: by default the second timing ECO round of the sized outline (make signoff);
+# -D stage=3_place judges the placed one while the later stages are built, and -D variant=NAME
+# another flow variant's results (base_eco2: the first estimate of the outline, reduced_eco2: the
+# reduced outline)
 [vars]
 stage = "6_final"
-variant = "base"
+variant = "sized_eco2"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/lvd/$variant/1_2_yosys.v"
