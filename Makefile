@@ -93,7 +93,7 @@ ci-place: clean-flow
 layout-png:
 	$(orfs_tcl) $(CURDIR)/flow/write_def.tcl
 	klayout -zz -r scripts/layout_png.py -rd def=$(results)/3_place.def \
-		-rd lefs="$(subst --lef ,,$(kit_lefs) $(sram_lefs))" -rd out=doc/layout.png
+		-rd lefs="$(subst --lef ,,$(kit_lefs) $(sram_lefs))" -rd out=$(LAYOUT_PNG)
 
 clean-flow:
 	rm -rf $(flow_dir)
@@ -159,9 +159,10 @@ report-stage:
 
 # picture of the routed design
 .PHONY: layout-png-routed
+LAYOUT_PNG ?= doc/layout.png
 layout-png-routed:
 	klayout -zz -r scripts/layout_png.py -rd def=$(results)/6_final.def \
-		-rd lefs="$(subst --lef ,,$(kit_lefs) $(sram_lefs))" -rd out=doc/layout.png
+		-rd lefs="$(subst --lef ,,$(kit_lefs) $(sram_lefs))" -rd out=$(LAYOUT_PNG)
 
 # sign-off: the level of FLOW_VARIANT (sized, base for the first estimate, or reduced) from a clean start to
 # GDS, two rounds of the timing ECO (variants V_eco and V_eco2), the project's own checks, then the
