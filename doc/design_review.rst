@@ -55,16 +55,22 @@ been done.
      - blocking
      - The block's database obstructs the notch on Metal1 to TopMetal1 only. Each abstract gives
        the L as an outline with no shape in the notch and none on TopMetal2.
-     - A script that reads each abstract and fails on a shape in the notch or on TopMetal2. Not
-       built yet.
+     - ``scripts/check_abstract.py`` reads an abstract and fails on a shape in the notch or on
+       TopMetal2, an OVERLAP outline other than the L, a pin without a shape or missing supplies.
+       ``make abstract`` builds the abstract (``flow/abstract.tcl``, ``scripts/abstract_lef.py``),
+       passes it, and sees the check fail on the flow's own rectangular abstract. Run on the
+       routed variants ``base_eco2`` and ``sized_eco2`` (runs 14 and 15).
    * - D5
      - A frozen check that kept every pin shape failed by construction on the symbol pins, which
        move 660 um with their edge.
      - serious
      - The reduced outline keeps the logic and the pin order, and compares pin shapes for every
        pin but the symbol pins.
-     - Sign-off of the reduced variant and the DEF comparison of north, west and east pins. Not
-       run yet.
+     - ``scripts/compare_pins.py`` holds every north, west and east pin of the reduced DEF to the
+       full outline's and the symbol pins to a shift of exactly the strip; ``make compare-pins``
+       sees it fail when the full outline is compared with itself. Passes on the routed
+       ``reduced_eco2`` against ``sized_eco2`` (run 16), whose layout checks of sign-off pass
+       too; DRC and a whole sign-off run of the reduced variant are not run yet.
    * - D6
      - A TUSER flag for entries dropped from the full stack was set on every candidate of rank 1
        or more, and told nothing.

@@ -74,7 +74,13 @@ the notch at y = 937.44, ``[4]``, ``[5]`` and ``[6]`` at x = 2726.78, 3118.12 an
 the south edge, ``[7]`` at (3509.46, 1075.28), ``u_cand_ram`` at (2623.97, 1639.99) and
 ``u_sym_ram`` at (2623.97, 977.44). The west channel widens to 539.64 um and the gap between
 ``[4]`` and the strip to 180.86 um. ``scripts/check_floorplan.py`` passes on the placed
-database of the sized variant (settings, notch, macros, pins and scan; run 14).
+database of the sized variant (settings, notch, macros, pins and scan; run 15), and on the routed
+one at 42.3% over the L.
+
+The reduced outline of the sized one (``flow/outline_reduced.mk``, variants named ``reduced*``)
+keeps the die and core and moves the notch's east edge over the strip to x = 2545.92 um. Its
+north pins are placed from the full outline's notch (``LVD_PIN_NOTCH``), so they keep their
+coordinates, and the symbol pins move east with the edge (run 16).
 
 Memories
 --------

@@ -46,8 +46,14 @@ from an SDC without driving cells, so that the fast view keeps its own clock to 
 Reduced outline
 ---------------
 
-The reduced outline moves the notch's east edge east by about 660 um over the notch's full
-height, which raises utilization from 42% to 48%. The netlist is the same, and every memory
-keeps its place, because the base outline holds only standard cells in that strip. The pins of
-the north, west and east edges keep their coordinates and layers. The reduced outline is not
-built yet.
+The reduced outline moves the notch's east edge 690.24 um east over the notch's full height
+(from x = 1,855.68 to 2,545.92 um), one eighth of the L, which raises utilization over the L
+from 42.3% to 48.0% (runs 15 and 16). The netlist is the same, and every memory keeps its place,
+because the full outline holds only standard cells in that strip. The pins of the north, west and
+east edges keep their coordinates and layers, and the symbol pins move east with the notch's edge
+in the same order (``make compare-pins``). Both outlines have an L-shaped abstract
+(``make abstract``): an OVERLAP polygon of the L, obstructions on Metal1 to TopMetal1 outside the
+notch, and nothing on TopMetal2.
+
+Not delivered yet: the timing views (Liberty for each corner) and a whole sign-off run of the
+reduced outline.
