@@ -71,11 +71,13 @@ CHECK_STAGE ?= 3_place
 check-floorplan:
 	openroad -python -no_init scripts/check_floorplan.py --outline $(outline) flow/config.mk $(results)/$(CHECK_STAGE).odb
 
-# the check must fail on a macro placed in the strip
+# the check must fail on a copy of the placed database with a memory moved into the strip
 check-floorplan-bad:
 	mkdir -p build
-	! openroad -python -no_init scripts/check_floorplan.py --only macros $(kit_lefs) $(sram_lefs) \
-		--outline flow/outline_estimate.mk flow/config.mk tests/cases/floorplan_macro_in_strip.def > build/check_floorplan_bad.log 2>&1
+	openroad -python -no_init scripts/plant_macro_in_strip.py flow/config.mk $(outline) $(results)/3_place.odb \
+		build/check_floorplan_bad.odb
+	! openroad -python -no_init scripts/check_floorplan.py --only macros --outline $(outline) flow/config.mk \
+		build/check_floorplan_bad.odb > build/check_floorplan_bad.log 2>&1
 	grep "FAIL macros: .*outside the strip" build/check_floorplan_bad.log
 
 signoff-early:

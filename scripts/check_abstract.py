@@ -15,7 +15,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from outline import notch_corner, read_settings  # noqa: E402
+from outline import core_site, notch_corner, read_settings  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--site-lef", required=True, help="the standard cells' LEF, for CoreSite's size")
@@ -34,10 +34,10 @@ def check(ok, text):
         failures.append(text)
 
 
-site = re.search(r"^SITE\s+CoreSite\b.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", open(args.site_lef).read(), re.M | re.S)
-if not site:
+site = core_site(args.site_lef, DBU)
+if site is None:
     sys.exit(f"check_abstract: no SITE CoreSite in {args.site_lef}")
-site_width, row_height = [round(float(v) * DBU) for v in site.groups()]
+site_width, row_height = site
 settings = read_settings([args.config, args.outline])
 notch_x, notch_y = notch_corner(settings, DBU, site_width, row_height)
 die = [round(float(v) * DBU) for v in settings["DIE_AREA"].split()]

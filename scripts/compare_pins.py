@@ -17,7 +17,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from outline import notch_corner, read_settings  # noqa: E402
+from outline import core_site, notch_corner, read_settings  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--site-lef", required=True)
@@ -67,10 +67,10 @@ dbu, full = read_pins(args.full_def)
 reduced_dbu, reduced = read_pins(args.reduced_def)
 check(dbu == reduced_dbu, f"both DEFs use {dbu} units a micron ({reduced_dbu})")
 
-site = re.search(r"^SITE\s+CoreSite\b.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", open(args.site_lef).read(), re.M | re.S)
-if not site:
+site = core_site(args.site_lef, dbu)
+if site is None:
     sys.exit(f"compare_pins: no SITE CoreSite in {args.site_lef}")
-site_width, row_height = [round(float(v) * dbu) for v in site.groups()]
+site_width, row_height = site
 full_notch = notch_corner(read_settings([args.config, args.full_outline]), dbu, site_width, row_height)
 reduced_notch = notch_corner(read_settings([args.config, args.reduced_outline]), dbu, site_width, row_height)
 shift = reduced_notch[0] - full_notch[0]

@@ -22,3 +22,9 @@ def notch_corner(settings, dbu, site_width, row_height):
     notch_x = core_x + -(-round(width * dbu) // site_width) * site_width
     notch_y = core_y + -(-round(height * dbu) // row_height) * row_height
     return notch_x, notch_y
+
+
+def core_site(lef, dbu):
+    """CoreSite's width and height in database units, from the standard cells' LEF; None if absent."""
+    site = re.search(r"^SITE\s+CoreSite\b.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", open(lef).read(), re.M | re.S)
+    return None if site is None else tuple(round(float(v) * dbu) for v in site.groups())
