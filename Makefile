@@ -170,16 +170,37 @@ layout-png-routed:
 # GDS, two rounds of the timing ECO (variants V_eco and V_eco2), the project's own checks, then the
 # whole sign-off run of the second round's result
 .PHONY: signoff signoff-run signoff-extract eco-round scan-shift ir-drop
-signoff: clean-flow
+# a clean start for the variant that sign-off builds, its ECO rounds and their sign-off folders;
+# every other variant under build/flow stays
+signoff_variants = $(FLOW_VARIANT) $(FLOW_VARIANT)_eco $(FLOW_VARIANT)_eco2
+.PHONY: clean-variant
+clean-variant:
+	rm -rf $(foreach v,$(signoff_variants),$(foreach d,results logs reports objects,$(flow_dir)/$(d)/ihp-sg13g2/lvd/$(v)) \
+		build/signoff-extract-$(v) build/signoff-$(v))
+
+# each stage's start and end in build/signoff-stages-$(FLOW_VARIANT).txt
+stage_times = build/signoff-stages-$(FLOW_VARIANT).txt
+stamp = echo "$(1) $$(date -u +%FT%TZ)" >> $(stage_times)
+signoff: clean-variant
+	mkdir -p build
+	echo "make signoff FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) at $$(git rev-parse --short HEAD)" > $(stage_times)
+	$(call stamp,finish)
 	$(MAKE) finish
+	$(call stamp,eco-round-1)
 	$(MAKE) eco-round ECO_FROM=$(FLOW_VARIANT) ECO_VARIANT=$(FLOW_VARIANT)_eco
+	$(call stamp,eco-round-2)
 	$(MAKE) eco-round ECO_FROM=$(FLOW_VARIANT)_eco ECO_VARIANT=$(FLOW_VARIANT)_eco2
+	$(call stamp,own-checks)
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan FLOW_VARIANT=$(FLOW_VARIANT)_eco2 CHECK_STAGE=6_final
 	$(MAKE) scan-shift FLOW_VARIANT=$(FLOW_VARIANT)_eco2
 	$(MAKE) fourstate
+	$(MAKE) abstract FLOW_VARIANT=$(FLOW_VARIANT)_eco2
+	$(call stamp,signoff-run)
 	$(MAKE) signoff-run FLOW_VARIANT=$(FLOW_VARIANT)_eco2
+	$(call stamp,ir-drop)
 	$(MAKE) ir-drop FLOW_VARIANT=$(FLOW_VARIANT)_eco2
+	$(call stamp,end)
 
 signoff_out = build/signoff-$(FLOW_VARIANT)
 signoff-run:

@@ -79,7 +79,7 @@ read_parasitics
 
 # slew first, with a tenth of margin on Liberty's limits, then setup and hold
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -hold -setup_margin 0.0 -hold_margin $::env(LVD_ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -hold -setup_margin $::env(LVD_ECO_SETUP_MARGIN) -hold_margin $::env(LVD_ECO_HOLD_MARGIN) -verbose
 
 # repair_timing can leave a few hold endpoints (RSZ-0064): each endpoint still under the margin whose
 # setup slack exceeds a slow-corner delay cell by the setup margin gets a delay cell at its load pin

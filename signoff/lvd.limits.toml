@@ -98,3 +98,8 @@ max = 3200
 [[goal]]
 figure = "bench_list8_cycles"
 max = 18000
+
+# outline at RTL freeze: 42% over the L, die 3,710.88 x 1,871.10 um
+[[goal]]
+figure = "die_area_um2"
+max = 6943500

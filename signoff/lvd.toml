@@ -1,10 +1,10 @@
 include = "signoff/lvd.limits.toml"
 design = "design.json"
 
-# the kit's extra DRC rules run flat and on one core a part; on this 6.9 mm2 die the latch-up part
-# and the general front-end part each took over 140 minutes (runs 14 and 15), near the 180-minute
-# time-out of a large die, so every time-out is doubled
-patience = 2
+# The kit's extra DRC rules run flat and on one core a part; on this 6.9 mm2 die the latch-up part
+# and the general front-end part have not finished within 180 minutes (runs 14 and 15). The whole
+# run keeps the stock time-outs, so that its verdict comes within a session; signoff/lvd_drc.toml
+# runs the DRC alone with longer ones.
 
 # the flow's database: by default the second timing ECO round of the sized outline (make signoff);
 # -D stage=3_place judges the placed one while the later stages are built, and -D variant=NAME
