@@ -7,6 +7,12 @@ FLOW_VARIANT ?= sized
 # the outline, as flow/config.mk chooses it
 LVD_OUTLINE ?= $(if $(filter reduced%,$(FLOW_VARIANT)),reduced,$(if $(filter sized%,$(FLOW_VARIANT)),sized,estimate))
 outline := flow/outline_$(LVD_OUTLINE).mk
+# the reduced outline is made only by the ECO on the sized outline's routed database (outline-eco)
+ifeq ($(LVD_OUTLINE),reduced)
+ifneq ($(filter synth floorplan gp place cts route finish gds redo-synth redo-floorplan redo-place redo-cts redo-route redo-finish redo-grt redo-detail-route ci-place,$(MAKECMDGOALS)),)
+$(error the reduced outline comes from make outline-eco on the sized outline, not from synthesis)
+endif
+endif
 export FLOW_HOME PDK_ROOT
 
 flow_dir := $(CURDIR)/build/flow
@@ -203,13 +209,14 @@ signoff: clean-variant
 	$(call stamp,end)
 
 signoff_out = build/signoff-$(FLOW_VARIANT)
+signoff_config = $(if $(filter reduced%,$(FLOW_VARIANT)),signoff/lvd_reduced.toml,signoff/lvd.toml)
 signoff-run:
-	signoff run signoff/lvd.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --record --out $(signoff_out)
+	signoff run $(signoff_config) -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --record --out $(signoff_out)
 
 # sign-off's extraction of a routed variant, for the ECO: its slack check may fail (exit 1),
 # but the parasitics of both corners must be there
 signoff-extract:
-	signoff run signoff/lvd.toml --only slack -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) \
+	signoff run $(signoff_config) --only slack -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) \
 		--out build/signoff-extract-$(FLOW_VARIANT) > build/signoff-extract-$(FLOW_VARIANT).log; test $$? -le 1
 	ls build/signoff-extract-$(FLOW_VARIANT)/parasitics/slow_*.spef build/signoff-extract-$(FLOW_VARIANT)/parasitics/fast_*.spef
 
@@ -278,3 +285,7 @@ eco-route:
 redo-report:
 	cp $(results)/6_1_fill.sdc $(results)/6_final.sdc
 	$(orfs) do-6_report do-gds
+
+# the reduced outline as an ECO on the sized outline's routed database, and the hand-off views
+-include flow/outline_eco.mk
+-include flow/handoff.mk

@@ -209,6 +209,23 @@ SRAM read margin         1.4 ns      8.695 - 6.86 x 1.05 - 0.26 (uncertainty) - 
                                      0.3 ns of early memory clock, left for wire and capture
 =======================  ==========  ===========================================================
 
+Size
+----
+
+The block is estimated at about 31,000 cells at ``STACK_DEPTH`` 32, ten SRAMs aside. The stack
+depth moves the count most: 16 to 32 is accepted. Synthesis settings alone move the count by about
+half, so the sign-off size bar is set at twice the estimate, 62,000 cells.
+
+===============================  ========  ======================================================
+count at ``STACK_DEPTH`` 32      cells     source
+===============================  ========  ======================================================
+estimate                         31,000    about 18,000 to 24,000 of logic, 2,000 tie cells and
+                                           the SRAM inputs' hold cells
+synthesis                        24,643    sign-off's count of the synthesized netlist, run 15
+routed, without fill             37,970    sign-off's count of the routed layout, run 15
+sign-off bar                     62,000    twice the estimate
+===============================  ========  ======================================================
+
 Configuration and counters
 --------------------------
 
