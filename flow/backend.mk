@@ -17,8 +17,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(LVD_FLOW)/route_pre.tcl
 
 # ECO on the routed database
 export LVD_ECO_HOLD_MARGIN = 0.1
-# setup margin of the ECO's repair against sign-off's extraction: run 15's worst path (+0.120 ns,
-# u_crc.busy into the stack) crossed about 600 um between the CRC unit and the stack three times on
-# X1 drivers (inv_1, buf_1, nand2_1 into 157 to 198 fF, slews of 1.0 to 1.9 ns), which a repair
-# to zero slack left alone; the margin makes the repair size and buffer those drivers
+# Setup margin of the ECO's repair against sign-off's extraction. The worst path of runs 15 and 17
+# (u_crc.busy into the stack) crosses about 600 um between the CRC unit and the stack three times
+# on X1 drivers (inv_1, buf_1 and nand2_1 into 157 to 198 fF, with slews of 1.0 to 1.9 ns), which a
+# repair to zero slack leaves alone.
 export LVD_ECO_SETUP_MARGIN = 0.3

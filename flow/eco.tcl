@@ -34,6 +34,11 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Setup is repaired first, while every net still has sign-off's parasitics. Repaired after the clock
+# split below, the stack's worst paths read over 0.3 ns better than extracted, so their X1 drivers
+# on long wires were left alone (run 17).
+repair_timing -setup -setup_margin $::env(LVD_ECO_SETUP_MARGIN) -verbose
+
 # A tree net whose loads lie over 400 um from its buffer gives those loads a slow edge
 # (157 ps at the typical corner, against 150 ps): the far loads get a buffer of their own.
 set dbu [$block getDbUnitsPerMicron]
