@@ -176,15 +176,15 @@ layout-png-routed:
 # GDS, two rounds of the timing ECO (variants V_eco and V_eco2), the project's own checks, then the
 # whole sign-off run of the second round's result
 .PHONY: signoff signoff-run signoff-extract eco-round scan-shift ir-drop
-# a clean start for the variant that sign-off builds, its ECO rounds and their sign-off folders;
-# every other variant under build/flow stays
-signoff_variants = $(FLOW_VARIANT) $(FLOW_VARIANT)_eco $(FLOW_VARIANT)_eco2
+# a clean start for the variant that sign-off builds, its ECO rounds, the reduced outline and their
+# sign-off folders; every other variant under build/flow stays
+signoff_variants = $(FLOW_VARIANT) $(FLOW_VARIANT)_eco $(FLOW_VARIANT)_eco2 reduced
 .PHONY: clean-variant
 clean-variant:
 	rm -rf $(foreach v,$(signoff_variants),$(foreach d,results logs reports objects,$(flow_dir)/$(d)/ihp-sg13g2/lvd/$(v)) \
-		build/signoff-extract-$(v) build/signoff-$(v))
+		build/signoff-extract-$(v) build/signoff-$(v) build/handoff/$(v))
 
-# each stage's start and end in build/signoff-stages-$(FLOW_VARIANT).txt
+# each stage's start in build/signoff-stages-$(FLOW_VARIANT).txt
 stage_times = build/signoff-stages-$(FLOW_VARIANT).txt
 stamp = echo "$(1) $$(date -u +%FT%TZ)" >> $(stage_times)
 signoff: clean-variant
@@ -196,17 +196,38 @@ signoff: clean-variant
 	$(MAKE) eco-round ECO_FROM=$(FLOW_VARIANT) ECO_VARIANT=$(FLOW_VARIANT)_eco
 	$(call stamp,eco-round-2)
 	$(MAKE) eco-round ECO_FROM=$(FLOW_VARIANT)_eco ECO_VARIANT=$(FLOW_VARIANT)_eco2
+	$(call stamp,outline-eco)
+	$(MAKE) outline-eco REDUCED_FROM=$(FLOW_VARIANT)_eco2
 	$(call stamp,own-checks)
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan FLOW_VARIANT=$(FLOW_VARIANT)_eco2 CHECK_STAGE=6_final
-	$(MAKE) scan-shift FLOW_VARIANT=$(FLOW_VARIANT)_eco2
-	$(MAKE) fourstate
-	$(MAKE) abstract FLOW_VARIANT=$(FLOW_VARIANT)_eco2
+	$(MAKE) own-checks FLOW_VARIANT=$(FLOW_VARIANT)
+	$(call stamp,handoff)
+	$(MAKE) handoff-both FLOW_VARIANT=$(FLOW_VARIANT)
 	$(call stamp,signoff-run)
 	$(MAKE) signoff-run FLOW_VARIANT=$(FLOW_VARIANT)_eco2
-	$(call stamp,ir-drop)
 	$(MAKE) ir-drop FLOW_VARIANT=$(FLOW_VARIANT)_eco2
+	$(call stamp,signoff-run-reduced)
+	$(MAKE) signoff-run FLOW_VARIANT=reduced
+	$(MAKE) ir-drop FLOW_VARIANT=reduced
 	$(call stamp,end)
+
+# the project's own checks of both outlines
+.PHONY: own-checks handoff-both
+own-checks:
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan FLOW_VARIANT=$(FLOW_VARIANT)_eco2 CHECK_STAGE=6_final
+	$(MAKE) check-floorplan FLOW_VARIANT=reduced CHECK_STAGE=6_final
+	$(MAKE) scan-shift FLOW_VARIANT=$(FLOW_VARIANT)_eco2
+	$(MAKE) scan-shift FLOW_VARIANT=reduced
+	$(MAKE) fourstate
+	$(MAKE) abstract FLOW_VARIANT=$(FLOW_VARIANT)_eco2
+	$(MAKE) abstract FLOW_VARIANT=reduced
+	$(MAKE) compare-pins FULL_VARIANT=$(FLOW_VARIANT)_eco2 REDUCED_VARIANT=reduced
+
+# views of both outlines from sign-off's extraction, ahead of the sign-off runs that hold the
+# committed views to them
+handoff-both:
+	$(foreach v,$(FLOW_VARIANT)_eco2 reduced,$(MAKE) signoff-extract FLOW_VARIANT=$(v) && \
+		$(MAKE) -j2 handoff-check HANDOFF_VARIANT=$(v) HANDOFF_PARASITICS=build/signoff-extract-$(v)/parasitics &&) true
 
 signoff_out = build/signoff-$(FLOW_VARIANT)
 signoff_config = $(if $(filter reduced%,$(FLOW_VARIANT)),signoff/lvd_reduced.toml,signoff/lvd.toml)
@@ -251,7 +272,7 @@ abstract:
 # pins unchanged, the symbol pins moved with the notch's edge; the comparison of the full outline
 # with itself must fail, since its symbol pins do not move
 FULL_VARIANT ?= sized_eco2
-REDUCED_VARIANT ?= reduced_eco2
+REDUCED_VARIANT ?= reduced
 full_def = $(flow_dir)/results/ihp-sg13g2/lvd/$(FULL_VARIANT)/6_final.def
 reduced_def = $(flow_dir)/results/ihp-sg13g2/lvd/$(REDUCED_VARIANT)/6_final.def
 .PHONY: compare-pins

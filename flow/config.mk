@@ -49,7 +49,7 @@ export SYNTH_HIERARCHICAL = 0
 # the strip given up); flow variants whose name begins with "sized" or "reduced" take that outline
 LVD_OUTLINE ?= $(if $(filter reduced%,$(FLOW_VARIANT)),reduced,$(if $(filter sized%,$(FLOW_VARIANT)),sized,estimate))
 include $(LVD_FLOW)/outline_$(LVD_OUTLINE).mk
-export LVD_UTILIZATION_TARGET = 42
+export LVD_UTILIZATION_TARGET ?= 42
 export MAKE_TRACKS = $(LVD_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(LVD_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(LVD_FLOW)/floorplan.tcl

@@ -23,3 +23,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and the chains are stitched after global placement; the ports stand in the RTL with outputs tied low"
+
+# hand-off views (make handoff), committed and rebuilt from this database
+[[rebuilt]]
+committed = "views/sized/*.lib"
+built = "build/handoff/$variant/*.lib"
+
+[[rebuilt]]
+committed = "views/sized/*.lef"
+built = "build/handoff/$variant/*.lef"
+
+[[rebuilt]]
+committed = "views/sized/*.csv"
+built = "build/handoff/$variant/*.csv"

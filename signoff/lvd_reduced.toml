@@ -26,3 +26,16 @@ start = "build/flow/results/ihp-sg13g2/lvd/$base/6_final.odb"
 keep = ["logic", "pin_order", "outline", "pins"]
 except = ["sym_valid", "sym_ready", "sym_first", "sym_data"]
 reason = "the symbol pins move with the notch's east edge by the strip's width, which is the change"
+
+# hand-off views (make handoff), committed and rebuilt from this database
+[[rebuilt]]
+committed = "views/reduced/*.lib"
+built = "build/handoff/$variant/*.lib"
+
+[[rebuilt]]
+committed = "views/reduced/*.lef"
+built = "build/handoff/$variant/*.lef"
+
+[[rebuilt]]
+committed = "views/reduced/*.csv"
+built = "build/handoff/$variant/*.csv"

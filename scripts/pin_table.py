@@ -1,0 +1,122 @@
+"""Signal pins of a routed lvd database as a table for the chip's top level, or the table's check
+against a netlist's ports.
+
+openroad -python -no_init scripts/pin_table.py DATABASE.odb TABLE.csv
+python3 scripts/pin_table.py --check NETLIST.v TABLE.csv
+
+Each pin gets its edge (north, south, east, west of the die, or notch_east and notch_north, the
+notch's edges, the notch being the hard blockage at the die's southwest corner), its layer, the
+centre of its shape in um and its order along the edge, from west to east on a horizontal edge and
+from south to north on a vertical one. The supply pins are the abstract's.
+"""
+
+import argparse
+import csv
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--check", action="store_true", help="compare the table's pins with the netlist's ports")
+parser.add_argument("source", help="the routed database, or with --check the netlist")
+parser.add_argument("table")
+args = parser.parse_args()
+
+columns = ["name", "direction", "edge", "layer", "x_um", "y_um", "order"]
+horizontal = {"north", "south", "notch_north"}
+
+
+def check_table(netlist, table):
+    module = re.search(r"^module\s+lvd\s*\((.*?)\);(.*?)^endmodule", open(netlist).read(), re.M | re.S)
+    if not module:
+        sys.exit(f"pin_table: no module lvd in {netlist}")
+    ports = [port.strip() for port in module.group(1).split(",")]
+    declared = {name: (high, low) for high, low, name in
+                re.findall(r"^\s*(?:input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;", module.group(2), re.M)}
+    undeclared = [port for port in ports if port not in declared]
+    if undeclared or not ports:
+        sys.exit(f"pin_table: ports of {netlist} without a direction: {' '.join(undeclared[:8])}")
+    expected = []
+    for port in ports:
+        high, low = declared[port]
+        expected += [port] if not high else [f"{port}[{i}]" for i in range(int(low), int(high) + 1)]
+    with open(table) as file:
+        rows = list(csv.DictReader(line for line in file if not line.startswith("#")))
+    names = sorted(row["name"] for row in rows)
+    missing, extra = sorted(set(expected) - set(names)), sorted(set(names) - set(expected))
+    doubled = sorted({name for name in names if names.count(name) > 1})
+    orders = {}
+    for row in rows:
+        orders.setdefault(row["edge"], []).append(int(row["order"]))
+    broken = sorted(edge for edge, values in orders.items() if sorted(values) != list(range(1, len(values) + 1)))
+    print(f"pin_table: {len(rows)} pins in {table}, {len(expected)} ports in {netlist}")
+    for text, names in (("missing", missing), ("not a port", extra), ("twice", doubled), ("order broken on", broken)):
+        if names:
+            print(f"FAIL {text}: {' '.join(names[:8])}")
+    sys.exit(1 if missing or extra or doubled or broken else 0)
+
+
+if args.check:
+    check_table(args.source, args.table)
+
+import odb  # noqa: E402
+
+db = odb.dbDatabase.create()
+odb.read_db(db, args.source)
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+
+notch = None
+for blockage in block.getBlockages():
+    box = blockage.getBBox()
+    if not blockage.isSoft() and box.xMin() == die.xMin() and box.yMin() == die.yMin():
+        notch = (box.xMax(), box.yMax())
+if notch is None:
+    sys.exit(f"pin_table: no notch blockage at the die's southwest corner of {args.source}")
+
+
+def edge_of(box):
+    if box.yMax() == die.yMax():
+        return "north"
+    if box.xMin() == die.xMin():
+        return "west"
+    if box.xMax() == die.xMax():
+        return "east"
+    if box.yMin() == die.yMin():
+        return "south"
+    if box.xMin() == notch[0] and box.yMax() <= notch[1]:
+        return "notch_east"
+    if box.yMin() == notch[1] and box.xMax() <= notch[0]:
+        return "notch_north"
+    return None
+
+
+pins = []
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    if len(boxes) != 1:
+        sys.exit(f"pin_table: {bterm.getName()} has {len(boxes)} shapes, one expected")
+    box = boxes[0]
+    edge = edge_of(box)
+    if edge is None:
+        sys.exit(f"pin_table: {bterm.getName()} at ({box.xMin() / dbu}, {box.yMin() / dbu}) is on no edge")
+    x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+    pins.append({"name": bterm.getName(), "direction": bterm.getIoType().lower(), "edge": edge,
+                 "layer": box.getTechLayer().getName(), "x": x, "y": y})
+
+for edge in sorted({pin["edge"] for pin in pins}):
+    along = sorted((pin for pin in pins if pin["edge"] == edge),
+                   key=lambda pin: (pin["x"], pin["y"]) if edge in horizontal else (pin["y"], pin["x"]))
+    for order, pin in enumerate(along, 1):
+        pin["order"] = order
+
+with open(args.table, "w", newline="") as file:
+    file.write(f"# pins of {block.getName()}, generated by scripts/pin_table.py (make handoff) from the routed database\n")
+    writer = csv.writer(file, lineterminator="\n")
+    writer.writerow(columns)
+    for pin in sorted(pins, key=lambda pin: (pin["edge"], pin["order"])):
+        writer.writerow([pin["name"], pin["direction"], pin["edge"], pin["layer"],
+                         f"{pin['x'] / dbu:.3f}", f"{pin['y'] / dbu:.3f}", pin["order"]])
+print(f"pin_table: {args.table}, {len(pins)} signal pins on {len({pin['edge'] for pin in pins})} edges")
