@@ -137,8 +137,22 @@ sym_*              Metal3   notch's east edge x = 1770.24,             the upper
                             y = 791.28 to 871.92                       the notch's top
 =================  =======  =========================================  ==================================
 
-North, west and east pins keep their coordinates in the reduced outline. The symbol pins move
-east with the notch's edge, in the same order.
+The sized outline places the same groups by the same rules on its larger core. The table below
+is read from its pin table (``views/sized/lvd_pins.csv``, written by ``make handoff``).
+
+=================  =======  =========================================
+pins               layer    place in the sized outline
+=================  =======  =========================================
+clk                Metal2   north edge, x = 2163.84
+rst_n              Metal2   north edge, x = 2173.92
+m_axis_*           Metal2   north edge, x = 1972.32 to 2143.68
+ring_*, scan_*     Metal3   west edge, y = 1307.88 to 1489.32
+sym_*              Metal3   notch's east edge x = 1856.18, y = 836.64 to 917.28
+=================  =======  =========================================
+
+The block has no pins on the die's east edge. North and west pins keep their coordinates in the
+reduced outline. The symbol pins move east with the notch's edge by 690.24 um, to x = 2546.42, in
+the same order and at the same heights.
 
 Power grid
 ----------
