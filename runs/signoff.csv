@@ -10,7 +10,7 @@ lvd,hold_slack_ns,0.062137
 lvd,max_delays_ns,8.695
 lvd,period_ns,8.695
 lvd,power_mw,70.4522
-lvd,setup_slack_ns,0.119712
+lvd,setup_slack_ns,0.362633
 lvd,synth_cells,24643
 lvd,timed_endpoints,26234
 lvd,wire_length_um,3.04323e+06
