@@ -21,7 +21,8 @@ logs := $(flow_dir)/logs/ihp-sg13g2/lvd/$(FLOW_VARIANT)
 reports := $(flow_dir)/reports/ihp-sg13g2/lvd/$(FLOW_VARIANT)
 objects := $(flow_dir)/objects/ihp-sg13g2/lvd/$(FLOW_VARIANT)
 
-orfs := env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the stock flow's make file is not safe for parallel jobs: it runs serially under make -j
+orfs := env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(flow_dir) \
 	FLOW_VARIANT=$(FLOW_VARIANT) LVD_OUTLINE=$(LVD_OUTLINE) NUM_CORES=$(NUM_CORES)
 
