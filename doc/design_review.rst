@@ -68,9 +68,11 @@ been done.
        pin but the symbol pins.
      - ``scripts/compare_pins.py`` holds every north, west and east pin of the reduced DEF to the
        full outline's and the symbol pins to a shift of exactly the strip; ``make compare-pins``
-       sees it fail when the full outline is compared with itself. Passes on the routed
-       ``reduced_eco2`` against ``sized_eco2`` (run 16), whose layout checks of sign-off pass
-       too; DRC and a whole sign-off run of the reduced variant are not run yet.
+       sees it fail when the full outline is compared with itself. The reduced outline is now an
+       ECO on the sized outline's routed database (``make outline-eco``), and its sign-off
+       configuration ``signoff/lvd_reduced.toml`` freezes logic, pin order, outline and every
+       pin but the symbol pins against that database. Both pass on variant ``reduced`` of run 18
+       against ``sized_eco2`` of run 17, with the release run at commit 801d62f (``runs/18_reduced_eco.rst``).
    * - D6
      - A TUSER flag for entries dropped from the full stack was set on every candidate of rank 1
        or more, and told nothing.

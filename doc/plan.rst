@@ -221,8 +221,8 @@ count at ``STACK_DEPTH`` 32      cells     source
 ===============================  ========  ======================================================
 estimate                         31,000    about 18,000 to 24,000 of logic, 2,000 tie cells and
                                            the SRAM inputs' hold cells
-synthesis                        24,643    sign-off's count of the synthesized netlist, run 15
-routed, without fill             37,970    sign-off's count of the routed layout, run 15
+synthesis                        24,643    sign-off's count of the synthesized netlist, run 17
+routed, without fill             37,974    the floorplan check's count of the routed layout, run 17
 sign-off bar                     62,000    twice the estimate
 ===============================  ========  ======================================================
 

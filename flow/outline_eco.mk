@@ -1,13 +1,5 @@
-# The reduced outline as a scripted ECO on the full ("sized") outline's signed-off routed database:
-# flow/outline_eco.tcl moves the notch's east edge over the strip, cuts rows, grid and wires there,
-# moves the symbol pins with the edge, legalizes the cells of the strip out of it, repairs timing by
-# sizing and buffering, and routes the touched nets again; the stock final report and GDS follow.
-#
-#   make outline-eco NUM_CORES=4                       from REDUCED_FROM's 6_final.odb, variant reduced
-#   make outline-eco-route OUTLINE_ECO_RESUME=repair   restart at a step (cut, route1, extract, repair)
-#
-# FLOW_VARIANT=reduced makes flow/config.mk read flow/outline_reduced.mk, whose LVD_NOTCH and
-# LVD_STRIP the script reads from the environment.
+# the reduced outline from the sized outline's routed database: make outline-eco; a restart from a
+# saved step: make outline-eco-route FLOW_VARIANT=reduced OUTLINE_ECO_RESUME=route1
 REDUCED_FROM ?= sized_eco2
 REDUCED_VARIANT_ECO := reduced
 OUTLINE_ECO_RESUME ?= cut

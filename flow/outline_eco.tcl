@@ -1,23 +1,6 @@
-# The reduced outline as an ECO on the full outline's routed database (outline_eco_start.odb, a copy
-# of REDUCED_FROM's 6_final.odb): the notch's east edge moves east over the strip, rows, fill, grid
-# and wires in the strip go, the symbol pins move with the edge, the strip's cells are legalized out
-# of it with every other cell held, and the touched nets are routed again (pass 1). Timing is then
-# repaired against the extraction of that layout by sizing and buffering only, and the nets of the
-# changed cells are routed again, with antenna repair and fill, as flow/eco.tcl does (pass 2).
-#
-# The outline comes from the environment (flow/outline_reduced.mk through flow/config.mk): LVD_NOTCH
-# gives the new notch, rounded out to sites and rows as flow/floorplan.tcl does; the old notch is the
-# start database's notch blockage. Extraction rewrites the wires in memory (it drops the router's
-# patches, and the detailed router then stops on non-orthogonal wires), so no session extracts
-# before it routes: flow/outline_eco.mk runs the steps in three sessions, LVD_OUTLINE_ECO_STEPS
-# naming each session's steps, and any step can be run again from the database that its
-# predecessor saved:
-#   cut      outline_eco_start.odb to outline_eco_1_cut.odb: cut, pins moved, strip's cells
-#            legalized out, wires of the touched nets removed
-#   route1   outline_eco_1_cut.odb to outline_eco_2_route.odb: those nets routed again
-#   extract  outline_eco_2_route.odb to outline_eco_route1.spef: its extraction and slack
-#   repair   outline_eco_2_route.odb and its extraction to 6_1_fill.odb: timing repair by sizing and
-#            buffering, the changed nets routed again, antenna repair, fill; then the figures
+# Extraction rewrites the wires in memory and drops the router's patches, after which the detailed
+# router stops on non-orthogonal wires (DRT-1010). No session extracts before it routes, so the
+# steps run in three sessions (flow/outline_eco.mk), each from the database its predecessor saved.
 source $::env(SCRIPTS_DIR)/load.tcl
 file mkdir $::env(REPORTS_DIR)
 set steps $::env(LVD_OUTLINE_ECO_STEPS)
@@ -36,7 +19,6 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------------------------------------
 # helpers
 
 proc is_fill {inst} {
@@ -310,7 +292,6 @@ proc clock_nets {} {
   return $found
 }
 
-# ---------------------------------------------------------------------------------------------
 # pass 1: the cut
 
 set old_notch ""
@@ -639,7 +620,6 @@ if {"route1" in $steps} {
   orfs_write_db $results/outline_eco_2_route.odb
 }
 
-# ---------------------------------------------------------------------------------------------
 # pass 2: timing repair by sizing and buffering against the extraction of pass 1's layout
 
 if {"extract" in $steps} {
@@ -801,7 +781,6 @@ foreach net {VDD VSS} {
 orfs_write_db $results/6_1_fill.odb
 orfs_write_sdc $results/6_1_fill.sdc
 
-# ---------------------------------------------------------------------------------------------
 # figures against the start
 
 extract final

@@ -10,119 +10,147 @@ notch for the demodulator at its southwest corner.
 ![routed layout](doc/layout.png)
 
 The picture is the routed design in the outline sized at RTL freeze, flow variant `sized_eco2`
-(memories grey, standard cells green, the notch pink, Metal5 straps and wires gold, TopMetal1
-straps red, pins blue). `doc/layout_reduced.png` shows the reduced outline.
+of run 17 (memories grey, standard cells green, the notch pink, Metal5 straps and wires gold,
+TopMetal1 straps red, pins blue). `doc/layout_reduced.png` shows the reduced outline of run 18.
 
 ## Status
 
-**Signed off (release).** `signoff run signoff/lvd.toml --release` on the routed sized outline
-(flow variant `sized_eco2`) ends `SIGNOFF PASS lvd: 31 passed; not applicable: frozen, rebuilt,
-levels` (run 15, commit 26b8826, `runs/15_release.txt`). At a release, sign-off leaves the kit's
-extra DRC rules out for a design of over 10,000 cells; the main deck found 0 markers. The whole
-run without `--release` (run 15, `runs/15_signoff.txt`) passed every check but DRC, whose two
-longest extra-rule parts (latch-up LU.c and LU.c1, and the general front-end rules) had not
-finished within the 180-minute time-out on the first estimate's 6.3 mm2 die (run 14) and were
-stopped after 125 minutes on this one; the other four parts found 0 markers. The
-density rules are not checked (sign-off's `decks.density` is off, and the block has no fill
-beyond filler cells).
+**Signed off at a release, both outlines; release 1.0 not declared.** At commit 801d62f,
+`signoff run signoff/lvd.toml --release` on the sized outline (variant `sized_eco2` of run 17)
+ends `SIGNOFF PASS lvd: 32 passed; not applicable: frozen, levels`, and `signoff run
+signoff/lvd_reduced.toml --release` on the reduced outline (variant `reduced` of run 18) ends
+`SIGNOFF PASS lvd_reduced: 33 passed; not applicable: levels` (`runs/17_release.txt`,
+`runs/18_release.txt`). At a release, sign-off leaves the kit's extra DRC rules out for a design
+of over 10,000 cells; the main deck found 0 markers on both.
+
+The whole runs, which include the extra rules, are not passed: the whole run of each outline was still in its DRC at this commit, and the first whole run of run 17 was killed by the kernel for memory (`runs/17_clean_signoff.rst`). Two parts of the
+extra rules, the latch-up rules (LU.c, LU.c1) and the general front-end rules, have never
+finished on this die (`signoff/pending`, rows starting with `tool:`), and the other four parts
+found 0 markers. The density rules are not checked.
+
+Run 17 is `make signoff FLOW_VARIANT=sized` from a clean checkout of commit da02390, in one
+piece. Its ECO rounds were then rerun at commit 22243c7, which repairs setup before the ECO's
+clock split, and that database is the signed-off one. The reduced outline was made from it by
+`make outline-eco` at commit cd06736 (run 18). `make signoff` now builds both outlines and their
+views in one piece, but has not been run so: that run, and the two release runs at its commit,
+are what release 1.0 still needs.
 
 RTL freeze is declared at commit 7802fc6: the routed runs called for no RTL change, and later
 RTL changes need a reason from a report, a review or a failing test.
 
-### Outline
+### Outlines
 
 The outline is sized for 42% over the L at the routed cell area of run 12, with a 2:1 bounding
-box and a quarter notch (`flow/outline_sized.mk`, `doc/floorplan.rst`):
+box and a quarter notch (`flow/outline_sized.mk`, `doc/floorplan.rst`). The specification's
+limits hold the die area (at most 6,943,500 um2). The reduced outline gives the chip a strip
+along the notch's east edge and is made by a scripted ECO on the sized outline's signed-off
+routed database (`make outline-eco`, `flow/outline_eco.tcl`), with its own sign-off
+configuration (`signoff/lvd_reduced.toml`) and a `[frozen]` table against the sized database.
 
-| item | value |
-|---|---|
-| die | 3,710.88 x 1,871.10 um = 6,943,428 um2 |
-| core | 10.08 to 3,700.80 x 11.34 to 1,859.76 um |
-| notch | x < 1,855.68 um, y < 937.44 um |
-| L core area | 5,112,791 um2 |
-| reduced outline | the notch's east edge 690.24 um further east (x < 2,545.92 um), one eighth of the L |
+| item | sized outline | reduced outline |
+|---|---|---|
+| die | 3,710.88 x 1,871.10 um = 6,943,428 um2 | the same |
+| core | 10.08 to 3,700.80 x 11.34 to 1,859.76 um | the same |
+| notch | x < 1,855.68 um, y < 937.44 um | x < 2,545.92 um, y < 937.44 um |
+| L core area | 5,112,791 um2 | 4,473,559 um2 |
+| utilization target | 42% | 48% |
 
 All ten memories sit where the plan's table puts them, derived from the core and the notch; none
-lies in the strip that the reduced outline gives up. The first estimate of the outline (die
-3,540 x 1,780.38 um) remains as flow variant `base` for runs 01 to 14.
+lies in the strip. The first estimate of the outline (die 3,540 x 1,780.38 um) remains as flow
+variant `base` for runs 01 to 14.
 
 ### Figures
 
-Layout figures come from run 15 (`runs/15_sized.rst`, variant `sized_eco2`, commit 413ca28),
-judged by `signoff run signoff/lvd.toml -D variant=sized_eco2`; the release run is `runs/15_release.txt` (commit 26b8826).
-Bench figures come from the bench check of the same run.
+Figures come from the release runs at commit 801d62f on the databases of runs 17 and 18, and
+from the project's scripts on the same databases (`runs/17_clean_signoff.rst`,
+`runs/18_reduced_eco.rst`). Bench figures come from the bench check of the same runs.
 
-| target (specification) | limit | measured | run |
+| target (specification) | limit | sized outline (run 17) | reduced outline (run 18) |
 |---|---|---|---|
-| setup, `clk` 8.695 ns | slack >= 0, every corner | +0.120 ns at the slow corner, TNS 0 | 15 |
-| hold, both modes | slack >= 0, every corner | +0.148 ns slow, +0.099 ns typical, +0.062 ns fast | 15 |
-| slew, capacitance, fanout, clock pin slew | Liberty and SDC limits, 150 ps | met | 15 |
-| sustained frame interval | 3,200 cycles | 2,061 cycles | 15, bench `+test=workload` |
-| list of eight | 18,000 cycles | 6,250 cycles | 15, bench `+test=list8` |
-| size | about 31,000 cells | 24,643 after synthesis; 37,970 routed, without fill | 15 |
-| utilization over the L | 42% at RTL freeze | 42.3% (721,197 um2 of cells, 1,439,951 um2 of memories) | 15, `scripts/check_floorplan.py` |
-| static IR drop | 3% per rail | 0.26% VDD, 0.10% VSS | 15, `scripts/ir_drop.py` |
-| power | none set | 70.45 mW on the workload, typical corner | 15 |
-| global route overflow, router markers, antennas | 0 | 0, 0, clean | 15 |
-| LVS | clean | clean (12 of 12 items) | 15 |
-| DRC | clean | 0 markers: main deck at the release run; 4 of 6 extra-rule parts, the other two not finished (see Open) | 15 |
-| gate-level bench, RTL match, equivalence | pass | 24 of 24, 6 of 6, 6 of 6 | 15 |
-| scan | 4 chains in `clk`, 1 in `ring_clk` | all five shift 4,000 bits clean (`scripts/scan_shift.sh`) | 15 |
-| mutants | 26 of 30, 14 of 20 | pass (26 of 30, 14 of 20) | 15 |
-| coverage | 90% lines and branches | 100% lines, 99.2% branches | 15 |
-| abstract | the L, nothing in the notch or on TopMetal2 | pass (`scripts/check_abstract.py`) | 15 |
-| reduced outline's pins | north, west and east unchanged | pass, symbol pins moved 690.24 um (`scripts/compare_pins.py`) | 16 |
+| setup, `clk` 8.695 ns | slack >= 0, every corner | +0.363 ns at the slow corner, TNS 0 | +0.335 ns, TNS 0 |
+| hold, both modes | slack >= 0, every corner | +0.148 slow, +0.099 typical, +0.062 fast (ns) | the same |
+| slew, capacitance, fanout, clock pin slew | Liberty and SDC limits, 150 ps | met | met |
+| sustained frame interval | 3,200 cycles | 2,061 cycles | 2,061 cycles |
+| list of eight | 18,000 cycles | 6,250 cycles | 6,250 cycles |
+| size | about 31,000 cells (bar 62,000) | 24,643 after synthesis; 37,974 routed, without fill | 38,106 routed |
+| die area | at most 6,943,500 um2 | 6,943,428 um2 | 6,943,428 um2 |
+| utilization over the L | 42% sized, 48% reduced | 42.3% | 48.3% |
+| static IR drop | 3% per rail | 0.26% VDD, 0.10% VSS | 0.26% VDD, 0.10% VSS |
+| power | none set | 70.45 mW, workload, typical corner | 70.57 mW |
+| router markers, antennas | 0 | 0, clean | 0, clean |
+| LVS | clean | 12 of 12 | 12 of 12 |
+| DRC | clean | main deck 0 markers; extra rules see Status | the same |
+| gate-level bench, RTL match, equivalence | pass | 24 of 24, 6 of 6, 6 of 6 | the same; equiv against the sized netlist, scan included |
+| frozen against the sized database | logic, pin order, outline, pins but `sym_*` | | pass; 8 cells added, 202 moved, 697 nets rerouted |
+| scan | 4 chains in `clk`, 1 in `ring_clk` | 1,383, 1,382, 1,383, 1,382 and 135 flops shift clean | the same |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | pass; 100% lines, 99.2% branches | pass |
+| abstract | the L, nothing in the notch or on TopMetal2 | pass (`scripts/check_abstract.py`) | pass |
+| pins against the sized outline | north and west unchanged | | pass, symbol pins moved 690.24 um (`scripts/compare_pins.py`) |
+| hand-off views | rebuilt equal to the committed | pass (`rebuilt`, `make handoff-check`) | pass |
 
-Run 14 took the first estimate's outline (variant `base_eco2`) through the same two ECO rounds
-and a whole sign-off run: every check passed but DRC, whose two longest extra-rule parts timed
-out at 180 minutes (`runs/14_estimate_signoff.rst`). Run 16 built the reduced outline
-(`reduced_eco2`): all 22 layout checks of sign-off pass, LVS among them, at 48.0% over its L;
-its DRC was not run (`runs/16_reduced.rst`).
+The worst setup path of run 15 (+0.120 ns, `u_crc.busy` into the stack) ran through X1 drivers
+on about 600 um of wire between the CRC unit and the stack. The ECO now repairs setup to a
+margin of 0.3 ns against sign-off's extraction, before it splits far clock loads; the path was
+sized up and the worst slack is +0.363 ns, on a stack clock gate's enable. The reduced outline's
+ECO cost 0.028 ns of it. CI (`.ci/run` from a clean clone with an empty HOME) passed at commit
+41b1b8e in 5.5 minutes, with the bench and the placement side by side at four threads each.
 
 ### Open
 
-- DRC with the kit's extra rules (`signoff/pending`, row `lvd:drc:run`): the latch-up part
-  (LU.c, LU.c1) and the general front-end part did not finish within 180 minutes on the first
-  estimate's die (run 14) and were stopped after 125 minutes on the sized one (run 15).
-  `patience = 2` in `signoff/lvd.toml` now allows 360 minutes; a whole run without `--release`
-  that lets them finish has not been made. The release run of commit 26b8826 passed without this
-  row; since a release leaves these rules out, the row has nothing to cover there and must come
-  out before the next release.
-- The reduced outline (run 16) passes all 22 layout checks of sign-off, the pin comparison and
-  the abstract check, but its DRC and a whole sign-off run are not run.
-- Timing views for the chip (Liberty for each corner, one corner a session) are not built.
-- `make signoff` has not been run end to end from a clean start; its steps were run one by one
-  (runs 15 and 16 record the commands).
-- The locked planned size of 62,000 cells is twice the specification's estimate of about 31,000
-  (`signoff/pending`, row `locked-cells-limit`): the size check is judged against the looser bar.
-- Setup slack of the sized outline is +0.120 ns at the slow corner, on the path from `u_crc.busy`
-  into the stack.
+- The kit's extra DRC rules on this 6.9 mm2 die (`tool:` rows in `signoff/pending`): the
+  latch-up and general front-end parts did not finish in 180 minutes (runs 14 and 17), nor in
+  168 minutes of a run allowed 540 (`signoff/lvd_drc.toml`) that was stopped when memory ran
+  short. No run has let them finish, so the whole runs cannot pass.
+- Release 1.0: one `make signoff` of both outlines from a clean checkout, then both release runs
+  at its commit. The pending rows must come out for a release run and go back for a whole run,
+  since a release leaves the extra rules out and fails on a row with nothing under it.
+- The whole runs of both outlines (`make signoff-run`) were still running at this commit.
+- Density rules are not checked.
+- The Liberty views carry no derate or clock uncertainty, and the reset pins appear in them as
+  setup arcs that must not be used (`doc/integration.rst`, section "Timing views").
+- Sign-off holds about 7 GB a run: three runs side by side were killed by the kernel here (run
+  17), so at most two whole or release runs go together on this machine.
 - Weaknesses found and listed: mutant survivors judged equivalent or timing-only (among them bit 9
   of the walk's excess count, which no input reaches); the empty-stack end of a list is reached by
-  no vector; the scan shift bench checks shifting only, with zero-delay cells; the ECO's step that puts
-  a delay cell at each hold endpoint that repair_timing leaves found none in runs 14 to 16, and
-  was exercised only in a trial session on run 13's database (70 cells).
+  no vector; the scan shift bench checks shifting only, with zero-delay cells; the ECOs' step
+  that puts a delay cell at each hold endpoint that repair_timing leaves found none in runs 14 to
+  18 and was exercised only in a trial session on run 13's database; the outline ECO's own cell
+  counts differ from sign-off's frozen figures, and the difference was not traced.
+- Repeated code not mended: the far-load clock split and the residual hold step stand in both
+  `flow/eco.tcl` and `flow/outline_eco.tcl` (the base ECO is kept as the frozen design ran it);
+  the notch blockage is found by the same loop in `flow/macros.tcl`, `flow/pins.tcl` and
+  `flow/abstract.tcl`; the notch rounding is written in Tcl and in Python.
+
+## Hand-off
+
+`make handoff HANDOFF_VARIANT=sized_eco2` (or `reduced`) builds each outline's views under
+`build/handoff/`: GDS, the L-shaped LEF abstract, Liberty at the slow and the fast corner (one
+corner a session, from constraints without driving cells), the gate-level netlist, SPEF of both
+corners, stand-alone SDC by mode and corner, and a pin table. The abstracts, Liberty files and
+pin tables are committed under `views/sized/` and `views/reduced/`, and each configuration's
+`[[rebuilt]]` holds them to a rebuild. `doc/integration.rst` is the note for the chip's top level.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the floorplan (`floorplan.rst`) and the design review (`design_review.rst`) |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the floorplan (`floorplan.rst`), the integration note (`integration.rst`) and the design review (`design_review.rst`) |
 | `rtl/` | SystemVerilog, one module per file, with the SRAMs, clock gates and synchronizers behind wrappers |
 | `model/` | the Python reference model and the generator of the bench's vectors |
 | `tb/` | the self-checking testbench |
 | `tests/` | the model's tests and the vectors (`tests/cases`, generated by `model/gen_cases.py`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | OpenROAD-flow-scripts configuration, the outlines (`outline_sized.mk`, `outline_reduced.mk`, `outline_estimate.mk`), hook scripts, the timing ECO and the abstract |
-| `scripts/` | the floorplan check, the flow-log check, the four-state and scan shift simulations, the IR drop check, the abstract's cut and check, the pin comparison of the two outlines and the layout picture |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `flow/` | OpenROAD-flow-scripts configuration, the outlines, hook scripts, the timing ECO, the outline ECO (`outline_eco.tcl`), the abstract and the hand-off views (`handoff.mk`, `timing_view.tcl`, `integration_sdc.tcl`) |
+| `scripts/` | the floorplan check, the flow-log check, the four-state and scan shift simulations, the IR drop check, the abstract's cut and check, the pin comparison of the two outlines, the pin table and the layout picture |
+| `signoff/` | the sign-off configurations (`lvd.toml`, `lvd_reduced.toml`, shared settings in `lvd_common.toml`, DRC alone with longer time-outs in `lvd_drc.toml`), the locked limits and the pending list |
+| `views/` | the committed hand-off views of both outlines, written by `make handoff-commit` |
 | `runs/` | the table of flow runs (`runs.csv`), a record of each run that decided something, excerpts of sign-off logs, and `signoff.csv`, which `signoff run --record` writes |
 
 ## Tools
 
 The project needs the machine's `signoff` command (its sign-off), Yosys with `read_slang`,
 OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`,
-Verilator 5, KLayout, Python 3 with pytest, and GNU make.
+Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and GNU make.
 
 ## Use
 
@@ -131,10 +159,12 @@ Verilator 5, KLayout, Python 3 with pytest, and GNU make.
 | `make test` | the model's tests, then `signoff run signoff/lvd.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | the flow through placement, under `build/flow` |
 | `make ci` | what CI runs: `make test`, the flow through placement from a clean start, its log and floorplan checks, and `signoff run --early` on the placed database |
-| `make signoff` | the level from a clean start to GDS, two timing ECO rounds against sign-off's extraction, the project's own checks and the whole sign-off run (hours; outside CI; `FLOW_VARIANT=reduced` for the reduced outline) |
-| `make signoff-run` | `signoff run signoff/lvd.toml -D variant=$(FLOW_VARIANT) --record` on a built variant (`sized_eco2` is the configuration's default) |
+| `make signoff` | both outlines from a clean start of their variants: the sized outline to GDS, two timing ECO rounds against sign-off's extraction, the outline ECO, the project's own checks, the views, and the whole sign-off run of each outline (hours; outside CI) |
+| `make signoff-run` | `signoff run --record` on a built variant (`signoff/lvd_reduced.toml` for `reduced`) |
+| `make outline-eco` | the reduced outline from the sized outline's routed database |
 | `make abstract` | the L-shaped abstract of a routed variant and its check |
 | `make compare-pins` | the reduced outline's pins against the sized outline's |
+| `make handoff`, `make handoff-check` | a variant's hand-off views, and their check |
 
-The test command is `make ci`, which `.ci/run` calls. `build/` may be a link to a cache folder;
-everything in it is rebuilt from the committed files.
+The test command is `make ci`, which `.ci/run` calls with four threads a job. `build/` may be a
+link to a cache folder; everything in it is rebuilt from the committed files.
