@@ -97,14 +97,32 @@ the extra rules out, so the row for their time-out has nothing under it there, w
 run needs it. Commit 801d62f empties the pending list for the release runs, and 9d04a4f puts the
 rows back.
 
-**Whole run.** ``make signoff-run FLOW_VARIANT=sized_eco2`` was started at commit 06af1a4 and again, after the kernel had killed the first one, at 22:47; at this commit it was still in its DRC.
+**Whole run.** ``make signoff-run FLOW_VARIANT=sized_eco2 NUM_CORES=4`` (excerpt in
+``runs/17_signoff.txt``), started at commit 06af1a4 at 22:47 after the kernel had killed the
+first one, ended at 01:56::
+
+   OPEN  drc          2 of 3 items passed, 11267 s
+           error run: klayout had not finished after 180 minutes ...; see .../drc/extra4.log [open: ...]
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN lvd (not signed off): 30 passed; open: drc; not applicable: frozen, levels, record
+
+Every other check passed, among them lock, rebuilt (the committed views), slack, gatesim (24 of
+24), rtl (6 of 6), equiv, lvs (12 of 12), ir and goals (die area 6,943,428 um2). In the DRC the
+main deck and five of the six extra parts found 0 markers. The general front-end part took 159
+minutes (``Number of DRC errors for maximum rule set: 0``). The latch-up part (LU.c, LU.c1) was
+stopped at the 180-minute time-out. The run read the pending list of commit 06af1a4, whose row
+``lvd:drc:run`` names the same item in earlier words; commit 0696599 rewrote it as a ``tool:``
+row with these times.
 
 **DRC with the extra rules.** ``signoff/lvd_drc.toml`` (DRC alone, ``patience = 3``, 540
 minutes) ran on run 15's GDS from 20:34. The latch-up part (LU.c, LU.c1) and the general
 front-end part had not finished after 168 minutes, when the run was stopped because memory ran
 short (three sign-off runs side by side had already been killed by the kernel). A second such run
 on this run's GDS, started at 22:20, was stopped after 45 minutes for the same reason; the whole
-run's DRC runs the same parts on the same GDS. In every run the main deck (front end, back end,
+run's DRC runs the same parts on the same GDS. A third, started at 00:35 with two parts at a time, began with the
+main deck and was stopped after ten minutes, because its latch-up part could not have ended
+within the session. In every run the main deck (front end, back end,
 wells) and the other four extra parts found 0 markers. The row ``lvd:drc:run`` in
 ``signoff/pending`` gives the times.
 

@@ -65,6 +65,10 @@ Slack is sign-off's (``signoff run ... --only slack``), utilization ``scripts/ch
 Checks
 ------
 
+The layout picture of the reduced outline is ``doc/layout_reduced.png`` (``make layout-png-routed
+FLOW_VARIANT=reduced``).
+
+
 On the reduced database ``scripts/check_floorplan.py`` passed every group with 48.3% over the
 L, within one point of the 48% target. ``scripts/scan_shift.sh reduced`` shifted all five chains
 (1,383, 1,382, 1,383, 1,382 and 135 flops) without a mismatch. ``make abstract`` gave an L-shaped

@@ -16,5 +16,5 @@ run,date,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 14_estimate_signoff,2026-12-21,98333fd,two ECO rounds and a whole sign-off run (base_eco2),0.74,0.00,0.083,0,0 (main deck; extra parts 0 and 4 timed out),701331,37029
 15_sized,2026-12-21,413ca28,sized outline to GDS with two ECO rounds; whole sign-off run and release run SIGNOFF PASS (sized_eco2),0.12,0.00,0.062,0,0 (release run: main deck; extra rules left out over 10000 cells),721197,37970
 16_reduced,2026-12-21,413ca28,reduced outline to GDS with two ECO rounds; layout checks of sign-off (reduced_eco2),0.65,0.00,0.038,0,not run,706526,37368
-17_clean_signoff,2026-12-21,da02390 and 22243c7,make signoff of the sized outline from a clean checkout; ECO rounds rerun with setup repaired before the clock split; whole and release runs (sized_eco2),0.36,0.00,0.062,0,0 (main deck; extra parts 0 and 4 did not finish),721291,37974
+17_clean_signoff,2026-12-21,da02390 and 22243c7,make signoff of the sized outline from a clean checkout; ECO rounds rerun with setup repaired before the clock split; whole and release runs (sized_eco2),0.36,0.00,0.062,0,0 (main deck and five extra parts; the latch-up part timed out at 180 min),721291,37974
 18_reduced_eco,2026-12-21,cd06736,reduced outline as an ECO on run 17's database; release run (reduced),0.33,0.00,0.062,0,0 (main deck at the release run; extra rules left out),722097,38106

@@ -1,7 +1,7 @@
 name,figure,value
 lvd,bench_frame_cycles,2061
 lvd,bench_list8_cycles,6250
-lvd,cell_area_um2,721197
+lvd,cell_area_um2,721291
 lvd,core_area_um2,6.822e+06
 lvd,die_area_um2,6.94343e+06
 lvd,excepted_endpoints,2198
@@ -9,11 +9,11 @@ lvd,exceptions,10
 lvd,hold_slack_ns,0.062137
 lvd,max_delays_ns,8.695
 lvd,period_ns,8.695
-lvd,power_mw,70.4522
+lvd,power_mw,70.4505
 lvd,setup_slack_ns,0.362633
 lvd,synth_cells,24643
 lvd,timed_endpoints,26234
-lvd,wire_length_um,3.04323e+06
+lvd,wire_length_um,3.04348e+06
 lvd_reduced,bench_frame_cycles,2061
 lvd_reduced,bench_list8_cycles,6250
 lvd_reduced,cell_area_um2,722097

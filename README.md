@@ -23,13 +23,16 @@ signoff/lvd_reduced.toml --release` on the reduced outline (variant `reduced` of
 `runs/18_release.txt`). At a release, sign-off leaves the kit's extra DRC rules out for a design
 of over 10,000 cells; the main deck found 0 markers on both.
 
-The whole runs, which include the extra rules, are not passed: the whole run of each outline was still in its DRC at this commit, and the first whole run of run 17 was killed by the kernel for memory (`runs/17_clean_signoff.rst`). Two parts of the
-extra rules, the latch-up rules (LU.c, LU.c1) and the general front-end rules, have never
-finished on this die (`signoff/pending`, rows starting with `tool:`), and the other four parts
-found 0 markers. The density rules are not checked.
+The whole runs, which include the extra rules, are not passed. The sized outline's whole run
+(run 17, `runs/17_signoff.txt`) ends `SIGNOFF OPEN lvd (not signed off): 30 passed; open: drc`:
+the latch-up part of the extra rules (LU.c, LU.c1) was stopped at its 180-minute time-out, while
+the general front-end part finished in 159 minutes and the main deck and the other extra parts
+found 0 markers. The latch-up part has never finished on this die (`signoff/pending`, rows
+starting with `tool:`). The reduced outline's whole run was still in that part at this commit.
+The density rules are not checked.
 
 Run 17 is `make signoff FLOW_VARIANT=sized` from a clean checkout of commit da02390, in one
-piece. Its ECO rounds were then rerun at commit 22243c7, which repairs setup before the ECO's
+piece up to its whole sign-off run, which the kernel killed for memory in the DRC. Its ECO rounds were then rerun at commit 22243c7, which repairs setup before the ECO's
 clock split, and that database is the signed-off one. The reduced outline was made from it by
 `make outline-eco` at commit cd06736 (run 18). `make signoff` now builds both outlines and their
 views in one piece, but has not been run so: that run, and the two release runs at its commit,
@@ -97,14 +100,15 @@ ECO cost 0.028 ns of it. CI (`.ci/run` from a clean clone with an empty HOME) pa
 
 ### Open
 
-- The kit's extra DRC rules on this 6.9 mm2 die (`tool:` rows in `signoff/pending`): the
-  latch-up and general front-end parts did not finish in 180 minutes (runs 14 and 17), nor in
-  168 minutes of a run allowed 540 (`signoff/lvd_drc.toml`) that was stopped when memory ran
-  short. No run has let them finish, so the whole runs cannot pass.
+- The latch-up part of the kit's extra DRC rules on this 6.9 mm2 die (`tool:` rows in
+  `signoff/pending`): time-out at 180 minutes in the whole runs of runs 14 and 17, and not
+  finished after 168 minutes of a run allowed 540 (`signoff/lvd_drc.toml`) that was stopped when
+  memory ran short. No run has let it finish, so the whole runs cannot pass.
 - Release 1.0: one `make signoff` of both outlines from a clean checkout, then both release runs
   at its commit. The pending rows must come out for a release run and go back for a whole run,
   since a release leaves the extra rules out and fails on a row with nothing under it.
-- The whole runs of both outlines (`make signoff-run`) were still running at this commit.
+- The reduced outline's whole run (`make signoff-run FLOW_VARIANT=reduced`, started at commit
+  9d04a4f) was still in its DRC at this commit.
 - Density rules are not checked.
 - The Liberty views carry no derate or clock uncertainty, and the reset pins appear in them as
   setup arcs that must not be used (`doc/integration.rst`, section "Timing views").
