@@ -173,9 +173,9 @@ layout-png-routed:
 	klayout -zz -r scripts/layout_png.py -rd def=$(results)/6_final.def \
 		-rd lefs="$(subst --lef ,,$(kit_lefs) $(sram_lefs))" -rd out=$(LAYOUT_PNG)
 
-# sign-off: the level of FLOW_VARIANT (sized, base for the first estimate, or reduced) from a clean start to
-# GDS, two rounds of the timing ECO (variants V_eco and V_eco2), the project's own checks, then the
-# whole sign-off run of the second round's result
+# sign-off: the sized outline (FLOW_VARIANT) from a clean start to GDS, two rounds of the timing
+# ECO (variants V_eco and V_eco2), the reduced outline by the outline ECO, the project's own
+# checks and the views of both, then the whole sign-off run of each outline
 .PHONY: signoff signoff-run signoff-extract eco-round scan-shift ir-drop
 # a clean start for the variant that sign-off builds, its ECO rounds, the reduced outline and their
 # sign-off folders; every other variant under build/flow stays
@@ -227,8 +227,10 @@ own-checks:
 # views of both outlines from sign-off's extraction, ahead of the sign-off runs that hold the
 # committed views to them
 handoff-both:
-	$(foreach v,$(FLOW_VARIANT)_eco2 reduced,$(MAKE) signoff-extract FLOW_VARIANT=$(v) && \
-		$(MAKE) -j2 handoff-check HANDOFF_VARIANT=$(v) HANDOFF_PARASITICS=build/signoff-extract-$(v)/parasitics &&) true
+	$(MAKE) signoff-extract FLOW_VARIANT=$(FLOW_VARIANT)_eco2
+	$(MAKE) -j2 handoff-check HANDOFF_VARIANT=$(FLOW_VARIANT)_eco2 HANDOFF_PARASITICS=build/signoff-extract-$(FLOW_VARIANT)_eco2/parasitics
+	$(MAKE) signoff-extract FLOW_VARIANT=reduced
+	$(MAKE) -j2 handoff-check HANDOFF_VARIANT=reduced HANDOFF_PARASITICS=build/signoff-extract-reduced/parasitics
 
 signoff_out = build/signoff-$(FLOW_VARIANT)
 signoff_config = $(if $(filter reduced%,$(FLOW_VARIANT)),signoff/lvd_reduced.toml,signoff/lvd.toml)
