@@ -96,7 +96,7 @@ on about 600 um of wire between the CRC unit and the stack. The ECO now repairs 
 margin of 0.3 ns against sign-off's extraction, before it splits far clock loads; the path was
 sized up and the worst slack is +0.363 ns, on a stack clock gate's enable. The reduced outline's
 ECO cost 0.028 ns of it. CI (`.ci/run` from a clean clone with an empty HOME) passed at commit
-41b1b8e in 5.5 minutes, with the bench and the placement side by side at four threads each.
+a212b5f in 5.2 minutes, with the bench and the placement side by side at four threads each.
 
 ### Open
 
