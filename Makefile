@@ -175,7 +175,7 @@ layout-png-routed:
 
 # sign-off: the sized outline (FLOW_VARIANT) from a clean start to GDS, two rounds of the timing
 # ECO (variants V_eco and V_eco2), the reduced outline by the outline ECO, the project's own
-# checks and the views of both, then the whole sign-off run of each outline
+# checks and the views of both, then the whole sign-off runs of both outlines side by side
 .PHONY: signoff signoff-run signoff-extract eco-round scan-shift ir-drop
 # a clean start for the variant that sign-off builds, its ECO rounds, the reduced outline and their
 # sign-off folders; every other variant under build/flow stays
@@ -203,13 +203,25 @@ signoff: clean-variant
 	$(MAKE) own-checks FLOW_VARIANT=$(FLOW_VARIANT)
 	$(call stamp,handoff)
 	$(MAKE) handoff-both FLOW_VARIANT=$(FLOW_VARIANT)
-	$(call stamp,signoff-run)
-	$(MAKE) signoff-run FLOW_VARIANT=$(FLOW_VARIANT)_eco2
-	$(MAKE) ir-drop FLOW_VARIANT=$(FLOW_VARIANT)_eco2
-	$(call stamp,signoff-run-reduced)
-	$(MAKE) signoff-run FLOW_VARIANT=reduced
-	$(MAKE) ir-drop FLOW_VARIANT=reduced
+	$(call stamp,signoff-runs)
+	$(MAKE) -j2 --output-sync=target signoff-both FLOW_VARIANT=$(FLOW_VARIANT)
 	$(call stamp,end)
+
+# the whole runs of both outlines side by side, half the threads each: each holds about 7 GB, and
+# the DRC's extra parts run for hours on one core each; a third run beside them ran out of memory
+half_cores = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+.PHONY: signoff-both signoff-both-full signoff-both-reduced
+signoff-both: signoff-both-full signoff-both-reduced
+signoff-both-full:
+	$(call stamp,signoff-run-$(FLOW_VARIANT)_eco2)
+	$(MAKE) signoff-run FLOW_VARIANT=$(FLOW_VARIANT)_eco2 NUM_CORES=$(half_cores)
+	$(MAKE) ir-drop FLOW_VARIANT=$(FLOW_VARIANT)_eco2
+	$(call stamp,end-$(FLOW_VARIANT)_eco2)
+signoff-both-reduced:
+	$(call stamp,signoff-run-reduced)
+	$(MAKE) signoff-run FLOW_VARIANT=reduced NUM_CORES=$(half_cores)
+	$(MAKE) ir-drop FLOW_VARIANT=reduced
+	$(call stamp,end-reduced)
 
 # the project's own checks of both outlines
 .PHONY: own-checks handoff-both
