@@ -10,6 +10,7 @@ module lvd_tb;
   localparam real RING_PERIOD = 50.0;
   localparam real RING_PHASE = 13.3;
   localparam int COUNTER_DELAY = 8;
+  localparam int READY_LIMIT = 20;
   localparam logic [13:0] DEFAULT_SETTING = {9'd511, 5'd7};
   localparam logic [63:0] DEFAULT_RING = {50'd0, DEFAULT_SETTING};
   localparam longint IDLE_LIMIT = 100000;
@@ -747,13 +748,9 @@ module lvd_tb;
     repeat (4) ring_settle();
   endtask
 
-  // asserts the core reset for a number of ring_clk periods, queues the items offered from then on, and releases it
-  task automatic core_reset(input item_t resume [$], input int hold);
-    realtime asserted;
-    note($sformatf("core reset while item %0d has taken %0d steps, %0d frames await output, the oldest at beat %0d",
-                   source_serial, source_step, expected.size(), beat));
+  // asserts the core reset, stops the source and queues the items offered after the reset
+  task automatic core_reset_assert(input item_t resume [$]);
     rst_n = 1'b0;
-    asserted = $realtime;
     source_abort = 1'b1;
     play_queue.delete();
     expected.delete();
@@ -763,11 +760,50 @@ module lvd_tb;
     while (source_busy) clk_settle();
     source_abort = 1'b0;
     foreach (resume[i]) play_queue.push_back(resume[i]);
-    while ($realtime < asserted + hold * RING_PERIOD) clk_settle();
+  endtask
+
+  task automatic core_reset_release();
     rst_n = 1'b1;
     clear_counts($realtime);
     last_progress = cycle;
+  endtask
+
+  // asserts the core reset for a number of ring_clk periods, queues the items offered from then on, and releases it
+  task automatic core_reset(input item_t resume [$], input int hold);
+    realtime asserted;
+    note($sformatf("core reset while item %0d has taken %0d steps, %0d frames await output, the oldest at beat %0d",
+                   source_serial, source_step, expected.size(), beat));
+    asserted = $realtime;
+    core_reset_assert(resume);
+    while ($realtime < asserted + hold * RING_PERIOD) clk_settle();
+    core_reset_release();
     note($sformatf("core reset %t to %t", asserted, $realtime));
+  endtask
+
+  // asserts both resets for five ring_clk periods and releases the core's a delay after the ring's
+  task automatic both_resets(input realtime delay);
+    item_t none [$];
+    ring_acquire();
+    ring_rst_n = 1'b0;
+    ring_setting = DEFAULT_SETTING;
+    core_reset_assert(none);
+    repeat (5) ring_settle();
+    ring_rst_n = 1'b1;
+    #(delay);
+    core_reset_release();
+    ring_release();
+  endtask
+
+  // offers a stray step, which a configured core accepts and discards
+  task automatic expect_ready(input int limit, input string label);
+    int taken;
+    taken = strays_taken;
+    play_queue.push_back(stray_item());
+    repeat (limit) begin
+      ring_settle();
+      if (strays_taken > taken) return;
+    end
+    fail($sformatf("%s: no step accepted within %0d ring_clk cycles", label, limit));
   endtask
 
   // asserts the ring reset, drives controls that it must ignore, and releases it; the caller holds the ring
@@ -1124,6 +1160,17 @@ module lvd_tb;
     ring_acquire();
     ring_reset_pulse();
     ring_release();
+
+    // both resets, the core's released 0 to 150 ns after the ring's
+    // Steps of 2.5 ns meet every phase of clk against ring_clk. The phase decides whether the ring's
+    // registers see the core's reset end before or after their own reset ends.
+    wait_drained();
+    for (int step = 0; step <= 60; step++) begin
+      both_resets(2.5 * step);
+      expect_ready(READY_LIMIT, $sformatf("both resets, the core's released %0.1f ns after the ring's", 2.5 * step));
+    end
+    void'(queue_frame(frame_default));
+    void'(queue_frame(frame_default));
     finish_run("");
   endtask
 
