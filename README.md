@@ -114,12 +114,15 @@ a212b5f in 5.2 minutes, with the bench and the placement side by side at four th
   setup arcs that must not be used (`doc/integration.rst`, section "Timing views").
 - Sign-off holds about 7 GB a run: three runs side by side were killed by the kernel here (run
   17), so at most two whole or release runs go together on this machine.
-- Weaknesses found and listed: mutant survivors judged equivalent or timing-only (among them bit 9
-  of the walk's excess count, which no input reaches); the empty-stack end of a list is reached by
-  no vector; the scan shift bench checks shifting only, with zero-delay cells; the ECOs' step
-  that puts a delay cell at each hold endpoint that repair_timing leaves found none in runs 14 to
-  18 and was exercised only in a trial session on run 13's database; the outline ECO's own cell
-  counts differ from sign-off's frozen figures, and the difference was not traced.
+- Weaknesses found and listed: mutant survivors judged equivalent or timing-only, each with its
+  argument in the verification notes, section "Mutant survivors" (among them bit 9 of the walk's
+  excess count, which no input reaches, and the candidate store's collision hold, which only an
+  assertion sees with the kit's model); the bench's register check lets a frame length below 24
+  read back as 24; the empty-stack end of a list is reached by no vector; the scan shift bench
+  checks shifting only, with zero-delay cells; the ECOs' step that puts a delay cell at each hold
+  endpoint that repair_timing leaves found none in runs 14 to 18 and was exercised only in a trial
+  session on run 13's database; the outline ECO's own cell counts differ from sign-off's frozen
+  figures, and the difference was not traced.
 - Repeated code not mended: the far-load clock split and the residual hold step stand in both
   `flow/eco.tcl` and `flow/outline_eco.tcl` (the base ECO is kept as the frozen design ran it);
   the notch blockage is found by the same loop in `flow/macros.tcl`, `flow/pins.tcl` and
@@ -138,7 +141,7 @@ pin tables are committed under `views/sized/` and `views/reduced/`, and each con
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the floorplan (`floorplan.rst`), the integration note (`integration.rst`) and the design review (`design_review.rst`) |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the floorplan (`floorplan.rst`), the integration note (`integration.rst`), the design review (`design_review.rst`) and the testbench with its mutant survivors (`verification.rst`) |
 | `rtl/` | SystemVerilog, one module per file, with the SRAMs, clock gates and synchronizers behind wrappers |
 | `model/` | the Python reference model and the generator of the bench's vectors |
 | `tb/` | the self-checking testbench |
