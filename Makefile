@@ -235,6 +235,8 @@ own-checks:
 	$(MAKE) abstract FLOW_VARIANT=$(FLOW_VARIANT)_eco2
 	$(MAKE) abstract FLOW_VARIANT=reduced
 	$(MAKE) compare-pins FULL_VARIANT=$(FLOW_VARIANT)_eco2 REDUCED_VARIANT=reduced
+	$(MAKE) drc-latchup FLOW_VARIANT=$(FLOW_VARIANT)_eco2
+	$(MAKE) drc-latchup FLOW_VARIANT=reduced
 
 # views of both outlines from sign-off's extraction, ahead of the sign-off runs that hold the
 # committed views to them
@@ -282,6 +284,19 @@ abstract:
 	python3 scripts/abstract_lef.py $(abstract_dir)/lvd_rect.lef $$(cat $(abstract_dir)/lvd_rect.lef.notch) $(abstract_dir)/lvd.lef
 	python3 scripts/check_abstract.py --site-lef $(site_lef) flow/config.mk $(outline) $(abstract_dir)/lvd.lef
 	! python3 scripts/check_abstract.py --site-lef $(site_lef) flow/config.mk $(outline) $(abstract_dir)/lvd_rect.lef > /dev/null
+
+# the latch-up rules LU.c and LU.c1 of the kit's extra DRC rules, which sign-off's whole run has
+# not finished on this die (signoff/pending), flat in tiles; the check must fail on a drawn
+# butted tie that runs past its rule
+.PHONY: drc-latchup
+latchup_bad = build/latchup-bad
+drc-latchup:
+	python3 scripts/drc_latchup.py $(results)/6_final.gds build/latchup-$(FLOW_VARIANT) --threads $(NUM_CORES)
+	mkdir -p $(latchup_bad)
+	python3 scripts/latchup_bad_case.py $(latchup_bad)/bad.gds
+	! python3 scripts/drc_latchup.py $(latchup_bad)/bad.gds $(latchup_bad) --threads 1 > $(latchup_bad).log
+	grep -q "LATCHUP FAIL LU.c: 1 markers" $(latchup_bad).log
+	grep -q "LATCHUP FAIL LU.c1: 1 markers" $(latchup_bad).log
 
 # the reduced outline's pins against the full outline's (design review D5): north, west and east
 # pins unchanged, the symbol pins moved with the notch's edge; the comparison of the full outline
