@@ -14,6 +14,7 @@ import pathlib
 import re
 import subprocess
 import sys
+import time
 import xml.etree.ElementTree as ElementTree
 
 RULES = ("LU.c", "LU.c1")
@@ -93,6 +94,7 @@ def main():
                "-rd", f"log={out / 'latchup.log'}"]
     print(f"latchup: {len(RULES)} rules, {needed} of the deck's {total} layer derivations, flat in tiles of {TILE_UM} um, "
           f"{args.threads} threads")
+    started = time.monotonic()
     try:
         run = subprocess.run(command, capture_output=True, text=True, timeout=args.minutes * 60)
     except subprocess.TimeoutExpired:
@@ -121,7 +123,8 @@ def main():
     if items != int(done.group(1)) or items != sum(int(c[0]) for c in counts.values() if len(c) == 1):
         print(f"LATCHUP FAIL: the report holds {items} markers, the output counts {done.group(1)}")
         failed += 1
-    print(f"LATCHUP {'FAIL' if failed else 'PASS'}: {gds}, {items} markers in {report}")
+    minutes = (time.monotonic() - started) / 60
+    print(f"LATCHUP {'FAIL' if failed else 'PASS'}: {gds}, {items} markers in {report}, {minutes:.1f} min")
     return 1 if failed else 0
 
 
