@@ -71,8 +71,10 @@ been done.
        sees it fail when the full outline is compared with itself. The reduced outline is now an
        ECO on the sized outline's routed database (``make outline-eco``), and its sign-off
        configuration ``signoff/lvd_reduced.toml`` freezes logic, pin order, outline and every
-       pin but the symbol pins against that database. Both pass on variant ``reduced`` of run 18
-       against ``sized_eco2`` of run 17, with the release run at commit 801d62f (``runs/18_reduced_eco.rst``).
+       pin but the symbol pins against that database. Both pass on variant ``reduced`` against
+       ``sized_eco2``, both of run 19 (``make signoff`` from a clean checkout), with the release
+       runs of release 1.0 at commit 13f0931 (``runs/19_release.rst``). Run 18 first made the
+       reduced outline so (``runs/18_reduced_eco.rst``).
    * - D6
      - A TUSER flag for entries dropped from the full stack was set on every candidate of rank 1
        or more, and told nothing.

@@ -275,10 +275,10 @@ standard cells without fill and decap, plus the memories, over the L's core area
 ===================================  ===============  ====================  ====================
 figure                               limit or target  sized outline         reduced outline
 ===================================  ===============  ====================  ====================
-run                                                   17                    18
-commit                                                22243c7               cd06736
-sign-off verdict                     pass             PASS at a release     PASS at a release
-                                                      (801d62f)             (801d62f)
+run                                                   19                    19
+flow commit                                           8472e8a               8472e8a
+sign-off verdict                     pass             PASS at release 1.0   PASS at release 1.0
+                                                      (13f0931)             (13f0931)
 setup slack, func mode, slow corner  0 ns or more     +0.363 ns             +0.335 ns
 hold slack, slow corner              0 ns or more     +0.148 ns             +0.148 ns
 hold slack, typical corner           0 ns or more     +0.099 ns             +0.099 ns

@@ -10,33 +10,41 @@ notch for the demodulator at its southwest corner.
 ![routed layout](doc/layout.png)
 
 The picture is the routed design in the outline sized at RTL freeze, flow variant `sized_eco2`
-of run 17 (memories grey, standard cells green, the notch pink, Metal5 straps and wires gold,
-TopMetal1 straps red, pins blue). `doc/layout_reduced.png` shows the reduced outline of run 18.
+(memories grey, standard cells green, the notch pink, Metal5 straps and wires gold, TopMetal1
+straps red, pins blue). `doc/layout_reduced.png` shows the reduced outline, which gives the chip
+a strip along the notch's east edge. Run 19 rebuilt both layouts exactly as the pictures show
+them (`runs/19_release.rst`).
 
 ## Status
 
-**Signed off at a release, both outlines; release 1.0 not declared.** At commit 801d62f,
-`signoff run signoff/lvd.toml --release` on the sized outline (variant `sized_eco2` of run 17)
-ends `SIGNOFF PASS lvd: 32 passed; not applicable: frozen, levels`, and `signoff run
-signoff/lvd_reduced.toml --release` on the reduced outline (variant `reduced` of run 18) ends
-`SIGNOFF PASS lvd_reduced: 33 passed; not applicable: levels` (`runs/17_release.txt`,
-`runs/18_release.txt`). At a release, sign-off leaves the kit's extra DRC rules out for a design
-of over 10,000 cells; the main deck found 0 markers on both.
+**Release 1.0 is commit 13f0931.** At that commit, with the databases of run 19,
+`signoff run signoff/lvd.toml --release` on the sized outline ends `SIGNOFF PASS lvd: 32
+passed; not applicable: frozen, levels`, and `signoff run signoff/lvd_reduced.toml --release` on
+the reduced outline ends `SIGNOFF PASS lvd_reduced: 33 passed; not applicable: levels` (`runs/19_release.txt`).
 
-The whole runs, which include the extra rules, are not passed. The sized outline's whole run
-(run 17, `runs/17_signoff.txt`) ends `SIGNOFF OPEN lvd (not signed off): 30 passed; open: drc`:
-the latch-up part of the extra rules (LU.c, LU.c1) was stopped at its 180-minute time-out, while
-the general front-end part finished in 159 minutes and the main deck and the other extra parts
-found 0 markers. The latch-up part has never finished on this die (`signoff/pending`, rows
-starting with `tool:`). The reduced outline's whole run was still in that part at this commit.
-The density rules are not checked.
+Run 19 is one `make signoff FLOW_VARIANT=sized NUM_CORES=8` of both outlines from a clean
+checkout of commit 8472e8a, with no restart. Before its whole sign-off runs it was paused for
+8 minutes while its checkout was moved forward to 13f0931. That commit changes the bench, the
+notes, the pending rows and the own checks, and no input of the flow.
 
-Run 17 is `make signoff FLOW_VARIANT=sized` from a clean checkout of commit da02390, in one
-piece up to its whole sign-off run, which the kernel killed for memory in the DRC. Its ECO rounds were then rerun at commit 22243c7, which repairs setup before the ECO's
-clock split, and that database is the signed-off one. The reduced outline was made from it by
-`make outline-eco` at commit cd06736 (run 18). `make signoff` now builds both outlines and their
-views in one piece, but has not been run so: that run, and the two release runs at its commit,
-are what release 1.0 still needs.
+The whole runs of run 19, which include the kit's extra DRC rules, ended as follows:
+
+| configuration | whole run (commit 13f0931) |
+|---|---|
+| `signoff/lvd.toml`, sized outline | `SIGNOFF OPEN lvd (not signed off): 30 passed; open: drc; not applicable: frozen, levels, record` |
+| `signoff/lvd_reduced.toml`, reduced outline | `SIGNOFF OPEN lvd_reduced (not signed off): 31 passed; open: drc; not applicable: levels, record` |
+
+The one open item of each is the latch-up part of the extra rules (LU.c, LU.c1), which sign-off
+runs flat on one core. It has never finished on this 6.9 mm2 die: it was stopped at its
+180-minute time-out in runs 14, 17 and 19. The pending list keeps a `tool:` row for it on each
+configuration. The project's own check `make drc-latchup` stands in: it runs the kit's two rules
+flat in tiles on four threads and found 0 markers on both outlines of run 19 in 20 and 18
+minutes, and it fails on a drawn butted tie that runs past its rule. The main deck and four
+other extra parts found 0 markers on both outlines. The general front-end part found 0 markers
+on the reduced outline. On the sized outline it was still running at the time-out, beside the
+release runs, and ended without a result. In run 17 it had finished in 159 minutes with 0
+markers on a GDS that differs from run 19's only in its date records. The density rules are
+not checked.
 
 RTL freeze is declared at commit 7802fc6: the routed runs called for no RTL change, and later
 RTL changes need a reason from a report, a review or a failing test.
@@ -64,11 +72,12 @@ variant `base` for runs 01 to 14.
 
 ### Figures
 
-Figures come from the release runs at commit 801d62f on the databases of runs 17 and 18, and
-from the project's scripts on the same databases (`runs/17_clean_signoff.rst`,
-`runs/18_reduced_eco.rst`). Bench figures come from the bench check of the same runs.
+Figures come from run 19: the release runs at commit 13f0931 for sign-off's figures, the bench
+check of the same runs for the cycle counts, and the project's scripts on the same databases
+(`runs/19_release.rst`). They equal those of runs 17 and 18, whose databases run 19 rebuilt
+exactly.
 
-| target (specification) | limit | sized outline (run 17) | reduced outline (run 18) |
+| target (specification) | limit | sized outline (`sized_eco2`) | reduced outline (`reduced`) |
 |---|---|---|---|
 | setup, `clk` 8.695 ns | slack >= 0, every corner | +0.363 ns at the slow corner, TNS 0 | +0.335 ns, TNS 0 |
 | hold, both modes | slack >= 0, every corner | +0.148 slow, +0.099 typical, +0.062 fast (ns) | the same |
@@ -82,11 +91,11 @@ from the project's scripts on the same databases (`runs/17_clean_signoff.rst`,
 | power | none set | 70.45 mW, workload, typical corner | 70.57 mW |
 | router markers, antennas | 0 | 0, clean | 0, clean |
 | LVS | clean | 12 of 12 | 12 of 12 |
-| DRC | clean | main deck 0 markers; extra rules see Status | the same |
+| DRC | clean | main deck 0 markers; extra rules see Status; `make drc-latchup` 0 markers | the same |
 | gate-level bench, RTL match, equivalence | pass | 24 of 24, 6 of 6, 6 of 6 | the same; equiv against the sized netlist, scan included |
 | frozen against the sized database | logic, pin order, outline, pins but `sym_*` | | pass; 8 cells added, 202 moved, 697 nets rerouted |
 | scan | 4 chains in `clk`, 1 in `ring_clk` | 1,383, 1,382, 1,383, 1,382 and 135 flops shift clean | the same |
-| mutants, coverage | 26 of 30, 14 of 20; 90% | pass; 100% lines, 99.2% branches | pass |
+| mutants, coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 15 of 20; 100% lines, 99.2% branches | the same |
 | abstract | the L, nothing in the notch or on TopMetal2 | pass (`scripts/check_abstract.py`) | pass |
 | pins against the sized outline | north and west unchanged | | pass, symbol pins moved 690.24 um (`scripts/compare_pins.py`) |
 | hand-off views | rebuilt equal to the committed | pass (`rebuilt`, `make handoff-check`) | pass |
@@ -95,34 +104,31 @@ The worst setup path of run 15 (+0.120 ns, `u_crc.busy` into the stack) ran thro
 on about 600 um of wire between the CRC unit and the stack. The ECO now repairs setup to a
 margin of 0.3 ns against sign-off's extraction, before it splits far clock loads; the path was
 sized up and the worst slack is +0.363 ns, on a stack clock gate's enable. The reduced outline's
-ECO cost 0.028 ns of it. CI (`.ci/run` from a clean clone with an empty HOME) passed at commit
-a212b5f in 5.2 minutes, with the bench and the placement side by side at four threads each.
+ECO cost 0.028 ns of it. CI (`.ci/run` from a clean clone with an empty HOME, the bench and the
+placement side by side at four threads each) passed at commit 13f0931 in 7.9 minutes, beside the
+whole runs' DRC; at commit a212b5f, on an idle machine, it took 5.2 minutes.
 
 ### Open
 
-- The latch-up part of the kit's extra DRC rules on this 6.9 mm2 die (`tool:` rows in
-  `signoff/pending`): time-out at 180 minutes in the whole runs of runs 14 and 17, and not
-  finished after 168 minutes of a run allowed 540 (`signoff/lvd_drc.toml`) that was stopped when
-  memory ran short. No run has let it finish, so the whole runs cannot pass.
-- Release 1.0: one `make signoff` of both outlines from a clean checkout, then both release runs
-  at its commit. The pending rows must come out for a release run and go back for a whole run,
-  since a release leaves the extra rules out and fails on a row with nothing under it.
-- The reduced outline's whole run (`make signoff-run FLOW_VARIANT=reduced`, started at commit
-  9d04a4f) was still in its DRC at this commit.
+- The latch-up part of the kit's extra DRC rules (LU.c, LU.c1) has not finished within sign-off's
+  time-out on this die in any whole run (`tool:` rows in `signoff/pending`), so neither whole run
+  passes. The own check `make drc-latchup` stands in for it. In run 19 the general front-end part
+  of the sized outline also reached the time-out.
 - Density rules are not checked.
 - The Liberty views carry no derate or clock uncertainty, and the reset pins appear in them as
   setup arcs that must not be used (`doc/integration.rst`, section "Timing views").
-- Sign-off holds about 7 GB a run: three runs side by side were killed by the kernel here (run
-  17), so at most two whole or release runs go together on this machine.
+- Sign-off holds about 7 GB a run, and the DRC's parts of a whole run about 9 GB more: three
+  runs side by side were killed by the kernel here (run 17), so at most two whole runs, or one
+  whole and one release run, go together on this machine.
 - Weaknesses found and listed: mutant survivors judged equivalent or timing-only, each with its
   argument in the verification notes, section "Mutant survivors" (among them bit 9 of the walk's
   excess count, which no input reaches, and the candidate store's collision hold, which only an
   assertion sees with the kit's model); the bench's register check lets a frame length below 24
   read back as 24; the empty-stack end of a list is reached by no vector; the scan shift bench
   checks shifting only, with zero-delay cells; the ECOs' step that puts a delay cell at each hold
-  endpoint that repair_timing leaves found none in runs 14 to 18 and was exercised only in a trial
-  session on run 13's database; the outline ECO's own cell counts differ from sign-off's frozen
-  figures, and the difference was not traced.
+  endpoint that repair_timing leaves found none in runs 14 to 19 and was exercised only in a trial
+  session on run 13's database; the outline ECO moves 203 cells by its own count
+  and sign-off's frozen check counts 202, a difference not traced.
 - Repeated code not mended: the far-load clock split and the residual hold step stand in both
   `flow/eco.tcl` and `flow/outline_eco.tcl` (the base ECO is kept as the frozen design ran it);
   the notch blockage is found by the same loop in `flow/macros.tcl`, `flow/pins.tcl` and
@@ -148,7 +154,7 @@ pin tables are committed under `views/sized/` and `views/reduced/`, and each con
 | `tests/` | the model's tests and the vectors (`tests/cases`, generated by `model/gen_cases.py`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configuration, the outlines, hook scripts, the timing ECO, the outline ECO (`outline_eco.tcl`), the abstract and the hand-off views (`handoff.mk`, `timing_view.tcl`, `integration_sdc.tcl`) |
-| `scripts/` | the floorplan check, the flow-log check, the four-state and scan shift simulations, the IR drop check, the abstract's cut and check, the pin comparison of the two outlines, the pin table and the layout picture |
+| `scripts/` | the floorplan check, the flow-log check, the four-state and scan shift simulations, the IR drop check, the latch-up DRC check and its bad case, the abstract's cut and check, the pin comparison of the two outlines, the pin table and the layout picture |
 | `signoff/` | the sign-off configurations (`lvd.toml`, `lvd_reduced.toml`, shared settings in `lvd_common.toml`, DRC alone with longer time-outs in `lvd_drc.toml`), the locked limits and the pending list |
 | `views/` | the committed hand-off views of both outlines, written by `make handoff-commit` |
 | `runs/` | the table of flow runs (`runs.csv`), a record of each run that decided something, excerpts of sign-off logs, and `signoff.csv`, which `signoff run --record` writes |
@@ -166,11 +172,12 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and GNU make.
 | `make test` | the model's tests, then `signoff run signoff/lvd.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | the flow through placement, under `build/flow` |
 | `make ci` | what CI runs: `make test`, the flow through placement from a clean start, its log and floorplan checks, and `signoff run --early` on the placed database |
-| `make signoff` | both outlines from a clean start of their variants: the sized outline to GDS, two timing ECO rounds against sign-off's extraction, the outline ECO, the project's own checks, the views, and the whole sign-off run of each outline (hours; outside CI) |
+| `make signoff` | both outlines from a clean start of their variants: the sized outline to GDS, two timing ECO rounds against sign-off's extraction, the outline ECO, the project's own checks, the views, and the whole sign-off runs of both outlines side by side (hours; outside CI) |
 | `make signoff-run` | `signoff run --record` on a built variant (`signoff/lvd_reduced.toml` for `reduced`) |
 | `make outline-eco` | the reduced outline from the sized outline's routed database |
 | `make abstract` | the L-shaped abstract of a routed variant and its check |
 | `make compare-pins` | the reduced outline's pins against the sized outline's |
+| `make drc-latchup` | the latch-up rules LU.c and LU.c1 of the kit's extra DRC rules on a routed variant, flat in tiles, and the check's bad case |
 | `make handoff`, `make handoff-check` | a variant's hand-off views, and their check |
 
 The test command is `make ci`, which `.ci/run` calls with four threads a job. `build/` may be a
