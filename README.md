@@ -34,8 +34,8 @@ The whole runs of run 19, which include the kit's extra DRC rules, ended as foll
 | `signoff/lvd.toml`, sized outline | `SIGNOFF OPEN lvd (not signed off): 30 passed; open: drc; not applicable: frozen, levels, record` |
 | `signoff/lvd_reduced.toml`, reduced outline | `SIGNOFF OPEN lvd_reduced (not signed off): 31 passed; open: drc; not applicable: levels, record` |
 
-The one open item of each is the latch-up part of the extra rules (LU.c, LU.c1), which sign-off
-runs flat on one core. It has never finished on this 6.9 mm2 die: it was stopped at its
+The one open item of each is the DRC's run, held open by the latch-up part of the extra rules
+(LU.c, LU.c1), which sign-off runs flat on one core. It has never finished on this 6.9 mm2 die: it was stopped at its
 180-minute time-out in runs 14, 17 and 19. The pending list keeps a `tool:` row for it on each
 configuration. The project's own check `make drc-latchup` stands in: it runs the kit's two rules
 flat in tiles on four threads and found 0 markers on both outlines of run 19 in 20 and 18
@@ -128,7 +128,8 @@ whole runs' DRC; at commit a212b5f, on an idle machine, it took 5.2 minutes.
   checks shifting only, with zero-delay cells; the ECOs' step that puts a delay cell at each hold
   endpoint that repair_timing leaves found none in runs 14 to 19 and was exercised only in a trial
   session on run 13's database; the outline ECO moves 203 cells by its own count
-  and sign-off's frozen check counts 202, a difference not traced.
+  and sign-off's frozen check counts 202, a difference not traced; the latch-up check's bad case
+  lies inside one tile, so no failing input crosses a tile's edge.
 - Repeated code not mended: the far-load clock split and the residual hold step stand in both
   `flow/eco.tcl` and `flow/outline_eco.tcl` (the base ECO is kept as the frozen design ran it);
   the notch blockage is found by the same loop in `flow/macros.tcl`, `flow/pins.tcl` and
