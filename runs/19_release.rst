@@ -74,6 +74,16 @@ reduced                      0         17.8     beside the whole runs
 bad case (drawn)             2         0.0      LU.c and LU.c1, one marker each: fails
 ===========================  ========  =======  ==========================================
 
+The lines of ``make drc-latchup`` on the two outlines and on the bad case::
+
+   LATCHUP PASS: .../sized_eco2/6_final.gds, 0 markers in .../latchup-sized_eco2/latchup.lyrdb
+   LATCHUP PASS: .../reduced/6_final.gds, 0 markers in .../latchup-reduced/latchup.lyrdb, 17.8 min
+   LATCHUP FAIL LU.c: 1 markers
+   LATCHUP FAIL LU.c1: 1 markers
+
+The first run, at commit 503c854, printed no time. Its 19.6 minutes are from the log's first
+line and the report's date.
+
 The bad case (``scripts/latchup_bad_case.py``) draws a PMOS with a butted NWell tie and an NMOS
 with a butted substrate tie, each running 17 um past the last contact without a contact of its
 own. The same drawing with ties of 3 um gives 0 markers. The first run of the check on a GDS

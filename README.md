@@ -72,7 +72,8 @@ variant `base` for runs 01 to 14.
 
 ### Figures
 
-Figures come from run 19: the release runs at commit 13f0931 for sign-off's figures, the bench
+Figures come from run 19 (flow at commit 8472e8a): the release runs at commit 13f0931 for
+sign-off's figures, the bench
 check of the same runs for the cycle counts, and the project's scripts on the same databases
 (`runs/19_release.rst`). They equal those of runs 17 and 18, whose databases run 19 rebuilt
 exactly.
