@@ -108,7 +108,7 @@ clean-flow:
 	rm -rf $(flow_dir)
 
 # verification
-.PHONY: test model-test bench fourstate ci
+.PHONY: test model-test bench fourstate duty ci
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -119,6 +119,14 @@ bench:
 fourstate:
 	scripts/fourstate.sh
 	scripts/fourstate.sh --bad > /dev/null
+
+# unit duty and memory access counts of the workload run, in build/duty/workload.txt; the bad case
+# must fail on its step count
+duty:
+	scripts/duty.sh
+	mkdir -p build/duty
+	! scripts/duty.sh --bad > build/duty/bad.log
+	grep -q "^DUTY FAIL: unit.acs_step is zero" build/duty/bad.log
 
 test: model-test bench fourstate
 
