@@ -61,7 +61,7 @@ module lvd #(
   logic            acs_step;
   logic            acs_force;
   logic [511:0]    metrics;
-  logic            met_command;
+  logic [7:0]      met_command;
   logic            met_write;
   logic [8:0]      met_addr;
   logic [7:0]      row_valid;
@@ -75,6 +75,7 @@ module lvd #(
   logic            walk_abort;
   logic            walk_busy;
   logic            walk_met_read;
+  logic [7:0]      walk_met_banks;
   logic [8:0]      walk_met_addr;
   logic            walk_sym_request;
   logic [8:0]      walk_sym_addr;
@@ -215,7 +216,7 @@ module lvd #(
       .clk           (clk),
       .rst_n         (core_rst_n),
       .scan_en       (scan_en),
-      .command       (met_command),
+      .command       (met_command[i]),
       .command_write (met_write),
       .command_addr  (met_addr),
       .write_data    (metrics[64*i +: 64]),
@@ -238,7 +239,8 @@ module lvd #(
     .busy             (walk_busy),
     .met_read         (walk_met_read),
     .met_read_addr    (walk_met_addr),
-    .row_valid        (&row_valid),
+    .met_read_banks   (walk_met_banks),
+    .row_valid        (row_valid),
     .row_data         (row_data),
     .sym_request      (walk_sym_request),
     .sym_request_addr (walk_sym_addr),
@@ -363,6 +365,7 @@ module lvd #(
     .walk_abort        (walk_abort),
     .walk_busy         (walk_busy),
     .walk_met_read     (walk_met_read),
+    .walk_met_banks    (walk_met_banks),
     .walk_met_addr     (walk_met_addr),
     .walk_sym_request  (walk_sym_request),
     .walk_sym_addr     (walk_sym_addr),

@@ -18,7 +18,7 @@ module lvd_ctrl (
   output logic            acs_clear,
   output logic            acs_step,
   output logic            acs_force,
-  output logic            met_command,
+  output logic [7:0]      met_command,
   output logic            met_write,
   output logic [8:0]      met_addr,
 
@@ -30,6 +30,7 @@ module lvd_ctrl (
   output logic            walk_abort,
   input  logic            walk_busy,
   input  logic            walk_met_read,
+  input  logic [7:0]      walk_met_banks,
   input  logic [8:0]      walk_met_addr,
   input  logic            walk_sym_request,
   input  logic [8:0]      walk_sym_addr,
@@ -150,7 +151,7 @@ module lvd_ctrl (
 
   assign acs_step    = forward_on & bm_valid & ~bm_walk;
   assign acs_force   = forward_addr < 9'd6;
-  assign met_command = acs_step | walk_met_read;
+  assign met_command = {8{acs_step}} | walk_met_banks;
   assign met_write   = acs_step;
   assign met_addr    = acs_step ? forward_addr : walk_met_addr;
 

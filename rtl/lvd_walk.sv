@@ -13,7 +13,8 @@ module lvd_walk (
 
   output logic         met_read,
   output logic [8:0]   met_read_addr,
-  input  logic         row_valid,
+  output logic [7:0]   met_read_banks,
+  input  logic [7:0]   row_valid,
   input  logic [511:0] row_data,
 
   output logic         sym_request,
@@ -44,7 +45,10 @@ module lvd_walk (
   logic         phase0;
   logic         phase1;
   logic         cand_bit;
-  logic         row_clk;
+  logic [1:0]   ahead;
+  logic [2:0]   read_bank;
+  logic [7:0]   read_banks;
+  logic         row_arrived;
   logic [511:0] row;
 
   logic [15:0]  pair;
@@ -105,16 +109,40 @@ module lvd_walk (
   assign sym_request      = issue_slot & sym_on;
   assign sym_request_addr = sym_addr;
 
-  // row register
-  lvd_clock_gate u_row_gate (
-    .clk         (clk),
-    .enable      (row_valid & loop_on),
-    .test_enable (scan_en),
-    .gated_clk   (row_clk)
-  );
+  // banks of the issued step
+  // the state register trails the issue by up to three steps, and each step shifts one survivor
+  // bit into the state, so the bank index s[4:2] of the issued step is known for up to two steps
+  // ahead and narrowed to two banks at three
+  assign ahead = 2'(loop_addr - met_addr);
 
-  always_ff @(posedge row_clk) begin
-    row <= row_data;
+  always_comb begin
+    case (ahead)
+      2'd0:    read_bank = state[4:2];
+      2'd1:    read_bank = state[3:1];
+      2'd2:    read_bank = state[2:0];
+      default: read_bank = {state[1:0], 1'b0};
+    endcase
+  end
+
+  assign read_banks     = (8'd1 << read_bank) | ((ahead == 2'd3) ? (8'd2 << read_bank) : 8'd0);
+  assign met_read_banks = met_read ? read_banks : 8'd0;
+
+  // row register, one gate per bank
+  assign row_arrived = |row_valid;
+
+  for (genvar b = 0; b < 8; b++) begin : g_row
+    logic row_clk;
+
+    lvd_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (row_valid[b] & loop_on),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row[64*b +: 64] <= row_data[64*b +: 64];
+    end
   end
 
   // loop control, first cycle of a step after its row arrives
@@ -145,7 +173,7 @@ module lvd_walk (
         excess     <= start_excess;
         cand_wmask <= 32'd1 << start_rank;
       end
-      phase0     <= row_valid & loop_on;
+      phase0     <= row_arrived & loop_on;
       phase1     <= phase0;
       cand_write <= phase0;
       if (phase0) begin
@@ -228,6 +256,10 @@ module lvd_walk (
         else $error("lvd_walk: row of step %0d arrived without its branch metrics", loop_addr + 9'd1);
       assert (!(phase0 && phase1))
         else $error("lvd_walk: rows arrived in consecutive cycles");
+      assert (!met_read || loop_addr - met_addr <= 9'd3)
+        else $error("lvd_walk: read of step %0d issued more than three steps ahead of the state", met_addr + 9'd1);
+      assert (!(row_arrived && loop_on && !row_valid[phase1 ? state[3:1] : state[4:2]]))
+        else $error("lvd_walk: row arrived without the bank of its state");
       assert (!(start && busy))
         else $error("lvd_walk: start while a walk is running");
       assert (loop_on || !(met_on || sym_on || score_valid || stack_insert))

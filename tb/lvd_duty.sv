@@ -44,7 +44,7 @@ module lvd_duty;
   localparam int STATES = 8;
   localparam int PORT_COUNTS = STATES + 4 * PINS;
   localparam int PORTS = 12;
-  localparam int GATES = 67;
+  localparam int GATES = 74;
   localparam int PORT_BASE = UNITS;
   localparam int GATE_BASE = PORT_BASE + PORTS * PORT_COUNTS;
   localparam int COUNTERS = GATE_BASE + GATES;
@@ -128,16 +128,18 @@ module lvd_duty;
     end
   end
 
-  assign gate_enable[33] = lvd_tb.dut.u_walk.u_row_gate.enable;
-  initial gate[33] = "u_walk.u_row_gate";
-
-  for (genvar i = 0; i < 32; i++) begin : g_slot
-    assign gate_enable[34 + i] = lvd_tb.dut.u_stack.g_slot[i].u_gate.enable;
-    initial gate[34 + i] = $sformatf("u_stack.g_slot[%0d].u_gate", i);
+  for (genvar i = 0; i < 8; i++) begin : g_row
+    assign gate_enable[33 + i] = lvd_tb.dut.u_walk.g_row[i].u_row_gate.enable;
+    initial gate[33 + i] = $sformatf("u_walk.g_row[%0d].u_row_gate", i);
   end
 
-  assign gate_enable[66] = lvd_tb.dut.u_ring.u_send_gate.enable;
-  initial gate[66] = "u_ring.u_send_gate";
+  for (genvar i = 0; i < 32; i++) begin : g_slot
+    assign gate_enable[41 + i] = lvd_tb.dut.u_stack.g_slot[i].u_gate.enable;
+    initial gate[41 + i] = $sformatf("u_stack.g_slot[%0d].u_gate", i);
+  end
+
+  assign gate_enable[73] = lvd_tb.dut.u_ring.u_send_gate.enable;
+  initial gate[73] = "u_ring.u_send_gate";
 
   // counting
   function automatic void count_port(input int port);
