@@ -245,14 +245,22 @@ chip times its own drivers. With several corners loaded, the fast view would get
 corner's clock to output, which would hide hold misses at the top level. The following caveats
 apply:
 
-* The arcs hold no timing derate and no clock uncertainty. The chip must apply its own on-chip
-  variation (the block is signed off with 5% on cell and net delays) and its own uncertainty to
-  the block's arcs.
+* The arcs hold no timing derate and no clock uncertainty. The block is signed off with 5% on
+  cell and net delays, which the chip applies to the block's instance with
+  ``set_timing_derate -late -cell_delay 1.05`` and ``set_timing_derate -early -cell_delay 0.95``.
+  These scale each clock-to-output arc, which contains the block's clock tree and output path.
+* The setup and hold arcs are not scaled by those derates. Each combines a data delay and a
+  clock latency inside the block, and its share of the variation is 5% of the two together. The
+  chip covers it with its own clock uncertainty on ``clk`` and ``ring_clk``, which applies to the
+  checks at the block's pins as to any other. ``-cell_check`` is not suited to these arcs,
+  because scaling a hold value or a negative setup value by the derate adds slack.
 * ``scan_en`` and ``scan_mode`` have no arcs. Shift mode is given only by the stand-alone
   constraints.
-* The resets appear as setup arcs (``rst_n`` against ``clk``, ``ring_rst_n`` against
-  ``ring_clk``), for example -2.118 ns for ``rst_n`` at the slow corner. These arcs must not be
-  used. The resets must be timed with the maximum-delay bound of the stand-alone constraints.
+* ``rst_n`` and ``ring_rst_n`` have no arcs. Each reset is released through its domain's reset
+  synchronizer inside the block, so the chip has no setup, recovery or removal time to meet at
+  these pins. ``write_timing_model`` writes the recovery check of each synchronizer as a setup
+  arc, and ``make handoff`` leaves that arc out of the view. For flat timing, the stand-alone
+  constraints hold the resets' bound of section "Clocks and port budgets".
 
 The stand-alone constraints (``lvd_<mode>_<corner>.sdc``) come as one file for each mode and
 corner. They hold the clocks, uncertainties, derates, drivers, loads, port budgets, reset bounds
@@ -297,4 +305,5 @@ The reduced outline has the sized outline's scan chains because its netlist is p
 the sized outline's with the chains included. ``make handoff-check`` checks on a one-instance
 wrapper that every output of the Liberty views has a clock-to-output arc that is faster at the
 fast corner than at the slow one, that every symbol input has a setup and a hold arc against
-``clk``, and that the pin table matches the netlist.
+``clk``, that ``rst_n`` and ``ring_rst_n`` have no arc, and that the pin table matches the
+netlist.

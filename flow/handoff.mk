@@ -86,7 +86,7 @@ $(handoff_dir)/lvd.v: $(handoff_scripts) | handoff-inputs
 		{ tail -20 $(handoff_logs)/netlist.log; exit 1; }
 
 # checks of the built views, each also run on a bad copy that must fail: the Liberty pair given the
-# wrong way round, and the pin table without its first pin
+# wrong way round, the slow view with a setup arc on rst_n, and the pin table without its first pin
 handoff-check: handoff
 	LVD_VIEW_CHECK="$(foreach c,$(handoff_corners),$(handoff_dir)/lvd_$(c).lib) $(handoff_logs)/wrapper.v" \
 		sta -no_init -threads 1 -exit flow/timing_view.tcl > $(handoff_logs)/check_views.log 2>&1 || \
@@ -95,6 +95,11 @@ handoff-check: handoff
 	! LVD_VIEW_CHECK="$(foreach c,$(handoff_fast) $(handoff_slow),$(handoff_dir)/lvd_$(c).lib) $(handoff_logs)/wrapper.v" \
 		sta -no_init -threads 1 -exit flow/timing_view.tcl > $(handoff_logs)/check_views_bad.log 2>&1
 	grep -q "^FAIL sym_ready clock to output" $(handoff_logs)/check_views_bad.log
+	sed '/^    pin("rst_n") {$$/a\      timing() {\n        related_pin : "clk";\n        timing_type : setup_rising;\n        rise_constraint(scalar) {\n          values("-2.11826");\n        }\n      }' \
+		$(handoff_dir)/lvd_$(handoff_slow).lib > $(handoff_logs)/lvd_reset_bad.lib
+	! LVD_VIEW_CHECK="$(handoff_logs)/lvd_reset_bad.lib $(handoff_dir)/lvd_$(handoff_fast).lib $(handoff_logs)/wrapper.v" \
+		sta -no_init -threads 1 -exit flow/timing_view.tcl > $(handoff_logs)/check_views_reset.log 2>&1
+	grep -q "^FAIL rst_n has a setup_rising arc" $(handoff_logs)/check_views_reset.log
 	python3 scripts/pin_table.py --check $(handoff_dir)/lvd.v $(handoff_dir)/lvd_pins.csv
 	sed 3d $(handoff_dir)/lvd_pins.csv > $(handoff_logs)/pins_bad.csv
 	! python3 scripts/pin_table.py --check $(handoff_dir)/lvd.v $(handoff_logs)/pins_bad.csv > $(handoff_logs)/pins_bad.log
