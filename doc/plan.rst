@@ -300,6 +300,13 @@ odd *t* and bits 13:8 for even *t*, written with the bit mask. Within a step, bi
 Both predecessors of a state lie in the same SRAM and the same 16-bit field (SRAM ``s[4:2]``,
 field ``s[1:0]``), which keeps the walk's select to one 32:1 multiplexer of 16 bits.
 
+The walk enables only the metric SRAMs that can hold the pair of the step that it reads. It
+reads three steps ahead of its state register, and each step shifts one survivor bit into the
+state, so the SRAM of the next two steps is known exactly (``s[3:1]``, then ``s[2:0]``), and that
+of the third is one of the two SRAMs ``{s[1:0], 0}`` and ``{s[1:0], 1}``. A walk of *n* steps
+therefore reads 2 *n* - 3 rows of 64 bits where reading every SRAM would take 8 *n*. The other
+banks keep their last row, which the walk never selects.
+
 The kit's two-port macros have no arbitration between their ports. The symbol banks lie in
 separate halves of the address space, so the loader and the decoder never touch one word. The
 candidate store's wrapper compares the two addresses and holds a colliding write for one cycle,

@@ -78,6 +78,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
+# left to itself the tree builder takes sg13g2_buf_16 for every buffer, which drew 18.7 of the
+# workload's 70.1 mW; a leaf drives at most eight sinks, which sg13g2_buf_4 serves
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+
 # fill, without decap cells (rule M1.b)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -270,6 +270,7 @@ module lvd #(
 
   lvd_cand_table u_cand_table (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write        (table_write),
     .write_rank   (table_rank),
     .write_parent (table_parent),

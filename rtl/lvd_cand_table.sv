@@ -1,5 +1,6 @@
 module lvd_cand_table (
   input  logic       clk,
+  input  logic       scan_en,
 
   input  logic       write,
   input  logic [4:0] write_rank,
@@ -15,9 +16,19 @@ module lvd_cand_table (
   // no reset: a read back follows only ranks that the current search has walked
   logic [13:0] entry [32];
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entry[write_rank] <= {write_parent, write_last};
+  // one clock gate a rank, as a search writes only a few ranks
+  for (genvar r = 0; r < 32; r++) begin : g_rank
+    logic rank_clk;
+
+    lvd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write & (write_rank == 5'(r))),
+      .test_enable (scan_en),
+      .gated_clk   (rank_clk)
+    );
+
+    always_ff @(posedge rank_clk) begin
+      entry[r] <= {write_parent, write_last};
     end
   end
 

@@ -44,7 +44,7 @@ module lvd_duty;
   localparam int STATES = 8;
   localparam int PORT_COUNTS = STATES + 4 * PINS;
   localparam int PORTS = 12;
-  localparam int GATES = 74;
+  localparam int GATES = 106;
   localparam int PORT_BASE = UNITS;
   localparam int GATE_BASE = PORT_BASE + PORTS * PORT_COUNTS;
   localparam int COUNTERS = GATE_BASE + GATES;
@@ -140,6 +140,11 @@ module lvd_duty;
 
   assign gate_enable[73] = lvd_tb.dut.u_ring.u_send_gate.enable;
   initial gate[73] = "u_ring.u_send_gate";
+
+  for (genvar i = 0; i < 32; i++) begin : g_rank
+    assign gate_enable[74 + i] = lvd_tb.dut.u_cand_table.g_rank[i].u_gate.enable;
+    initial gate[74 + i] = $sformatf("u_cand_table.g_rank[%0d].u_gate", i);
+  end
 
   // counting
   function automatic void count_port(input int port);
