@@ -14,7 +14,7 @@ module lvd_cand_table (
 
   // parent rank and last owned address of each rank
   // no reset: a read back follows only ranks that the current search has walked
-  logic [13:0] entry [32];
+  logic [31:0][13:0] entry;
 
   // one clock gate a rank, as a search writes only a few ranks
   for (genvar r = 0; r < 32; r++) begin : g_rank
