@@ -15,6 +15,7 @@ module lvd_cand_table (
   // parent rank and last owned address of each rank
   // no reset: a read back follows only ranks that the current search has walked
   logic [31:0][13:0] entry;
+  logic [13:0]       read_entry;
 
   // one clock gate a rank, as a search writes only a few ranks
   for (genvar r = 0; r < 32; r++) begin : g_rank
@@ -32,7 +33,8 @@ module lvd_cand_table (
     end
   end
 
-  assign read_parent = entry[read_rank][13:9];
-  assign read_last   = entry[read_rank][8:0];
+  assign read_entry  = entry[read_rank];
+  assign read_parent = read_entry[13:9];
+  assign read_last   = read_entry[8:0];
 
 endmodule
