@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements and the kit's
 SRAM views, once for ordinary operation, once for limits, errors and mode changes, and once for
-budgets. A second reading of the plan and the requirements added R1 to R3. Each finding below is
+budgets. A second reading of the plan and the requirements added R1 to R3. The changes for
+power were reviewed in the same way against the RTL, P1 to P3 before the walk's change was
+written and P4 once the table's change was written and before it was laid out, with all twelve
+bench runs and, for the walk, a harness that compared the old and new walk. Each finding below is
 a case that failed on the plan as first written, with the fix that the specification now
 carries and the test or run that covers it. The last column says whether that test or run has
 been done.
@@ -126,3 +129,38 @@ been done.
        is in reset, and the core sends a new snapshot whenever request and acknowledge are
        equal.
      - Bench runs ``ring_reset`` and ``core_reset``, reading counters after each reset.
+   * - P1
+     - Each walk step enabled all eight metric SRAMs, although it uses the 16-bit pair of one
+       state, which lies in SRAM ``s[4:2]``. On the workload the reads drew 20.5 of the
+       block's 70.1 mW.
+     - power
+     - The walk enables one SRAM in the first three steps of a walk and two afterwards, found
+       from its state register three steps behind the issue. The cycle counts do not change.
+     - Bench runs, all twelve, with the walk's assertions that a read is issued at most three
+       steps ahead and that an arriving row holds its state's SRAM; ``make duty`` counts 8,772
+       read edges on the workload where there were 35,232.
+   * - P2
+     - A counter of the issue distance and a record of the loaded banks, as first proposed,
+       added eleven scanned registers, which lengthened the scan chains given in the
+       integration note.
+     - minor
+     - The distance is taken from the difference of the walk's two step addresses, and the
+       check of the loaded bank is an assertion on the arrival cycle, so no register is added.
+     - Bench runs with the assertions. The scan chains are measured again on the new netlist.
+   * - P3
+     - The argument that mutant 19 of release 1.0 (bank 3's read capture also set by writes)
+       is equivalent relied on every bank taking the same command. With one enable a bank, a
+       write's capture in bank 3 arrives alone after a walk start and is taken as a row.
+     - minor
+     - None in the design. The mutant is now killed by run ``workload``; the verification
+       note is corrected once the mutants are run on the new RTL.
+     - The mutants of the next sign-off run.
+   * - P4
+     - The candidate table's 448 registers were clocked in every cycle and written twice a frame
+       on the workload, for 2.2 of the block's 70.1 mW.
+     - power
+     - One clock gate a rank, enabled by the table write of that rank. Its enable comes from
+       registers of the same clock, and no rank is read in the cycle of its write or the one
+       after it (the nearest read in the bench runs comes 23 cycles later).
+     - Bench runs, all twelve, compared with the ungated table at every read in a scratch run,
+       and the four-state run.
