@@ -128,6 +128,22 @@ duty:
 	! scripts/duty.sh --bad > build/duty/bad.log
 	grep -q "^DUTY FAIL: unit.acs_step is zero" build/duty/bad.log
 
+# power of a sign-off power run by group and by unit, with the duty table of the same RTL; the
+# bad case drops one instance from the unit table and must fail
+SIGNOFF_POWER ?= build/signoff-$(FLOW_VARIANT)
+.PHONY: power-breakdown
+power-breakdown: duty
+	mkdir -p build/power
+	openroad -python -no_init scripts/instance_units.py $(SIGNOFF_POWER)/layout/final.odb build/power/units.tsv \
+		> build/power/units.log 2>&1 || { tail -5 build/power/units.log; exit 1; }
+	python3 scripts/power_breakdown.py $(SIGNOFF_POWER) build/power/units.tsv build/duty/workload.txt \
+		> build/power/breakdown.txt
+	head -1 build/power/breakdown.txt
+	sed '$$d' build/power/units.tsv > build/power/units_bad.tsv
+	! python3 scripts/power_breakdown.py $(SIGNOFF_POWER) build/power/units_bad.tsv build/duty/workload.txt \
+		> build/power/bad.log 2>&1
+	grep -q "has no unit" build/power/bad.log
+
 test: model-test bench fourstate
 
 # what CI runs on every landing

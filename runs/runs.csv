@@ -19,3 +19,4 @@ run,date,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 17_clean_signoff,2026-12-21,da02390 and 22243c7,make signoff of the sized outline from a clean checkout; ECO rounds rerun with setup repaired before the clock split; whole and release runs (sized_eco2),0.36,0.00,0.062,0,0 (main deck and five extra parts; the latch-up part timed out at 180 min),721291,37974
 18_reduced_eco,2026-12-21,cd06736,reduced outline as an ECO on run 17's database; release run (reduced),0.33,0.00,0.062,0,0 (main deck at the release run; extra rules left out),722097,38106
 19_release,2026-12-22,8472e8a (whole and release runs at 13f0931),make signoff of both outlines from a clean checkout; whole runs side by side; release runs of both configurations (sized_eco2 and reduced),0.36 / 0.33,0.00,0.062,0,0 (main deck and four extra parts; the latch-up part and on the sized outline the front-end part stopped at 180 min; own latch-up check 0),721291 / 722097,37974 / 38106
+20_power_breakdown,2026-12-22,13f0931 (breakdown scripts at the commit of this row),power breakdown of release 1.0 rebuilt (sized_eco2): sign-off power check 70.45 mW,,,,,,,
