@@ -96,3 +96,8 @@ reason = "the configuration is loaded into clk on the synchronized update toggle
 [[fault]]
 patch = "tests/faults/cand_no_hold.patch"
 fails = "bench"
+
+# release 1.1: at least 15% below release 1.0's 70.45 mW on the workload, on both outlines
+[[goal]]
+figure = "power_mw"
+max = 59.9
