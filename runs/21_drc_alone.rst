@@ -28,8 +28,8 @@ part                         start     end       min      peak (MB)   markers
 ===========================  ========  ========  =======  ==========  =======
 extra 1                      19:53     20:30     37.8     2,367       0
 extra 2                      19:53     20:22     30.0     2,850       0
-extra 0 (general front end)  19:53     running
-extra 4 (latch-up)           19:53     running
+extra 0 (general front end)  19:53     running   >304     4,355       none yet
+extra 4 (latch-up)           19:53     running   >304     2,303       none yet
 main deck, back end          20:23     20:32     9.9      2,725       0
 extra 5                      20:30     20:41     10.9     3,023       0
 main deck, wells             20:33     20:55     22.4     2,558       0
@@ -41,3 +41,22 @@ Each finished extra part's log ends with ``Number of DRC errors for maximum rule
 main deck's logs end with ``KLayout DRC run for tables ... completed``. The markers column counts
 the items in each part's report database (``drc/PART.lyrdb``), read before sign-off's verdict. Extra parts 0 and 4 had
 run for 125 minutes at 21:58, at about 4.4 GB and 2.3 GB.
+
+Result
+------
+
+At 00:57, after 304 minutes alone, neither the latch-up part nor the general front-end part had
+finished, and neither log had printed a line (klayout writes the part's lines at its end). Their
+time-out of 333 minutes falls at 01:26, at the end of the session, so the run gives no verdict
+and no marker count for them. The machine had no other sign-off run in that time, one flow at
+four threads until 21:46 and nothing heavy after it, so these figures are the third attempt, and
+the first one alone: each part needs more than five hours flat on one core on this die. In run
+17 the general front-end part finished in 159 minutes beside other runs; here it ran almost
+twice as long alone, on a GDS that differs only in its date records, which was not explained.
+
+A whole ``make signoff`` already takes about two hours before its whole runs start, so with a
+part of more than five hours a whole run that passes does not fit one session of eight hours. The
+``tool:`` rows ``lvd:drc:run`` and ``lvd_reduced:drc:run`` in ``signoff/pending`` stay, now with
+this figure, and ``make drc-latchup`` stays the stand-in (0 markers on both outlines of run 19).
+The whole runs' patience and the shape of ``make signoff`` were left as they were, since the part
+never finished.

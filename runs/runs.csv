@@ -20,5 +20,5 @@ run,date,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 18_reduced_eco,2026-12-21,cd06736,reduced outline as an ECO on run 17's database; release run (reduced),0.33,0.00,0.062,0,0 (main deck at the release run; extra rules left out),722097,38106
 19_release,2026-12-22,8472e8a (whole and release runs at 13f0931),make signoff of both outlines from a clean checkout; whole runs side by side; release runs of both configurations (sized_eco2 and reduced),0.36 / 0.33,0.00,0.062,0,0 (main deck and four extra parts; the latch-up part and on the sized outline the front-end part stopped at 180 min; own latch-up check 0),721291 / 722097,37974 / 38106
 20_power_breakdown,2026-12-22,13f0931 (breakdown scripts at the commit of this row),power breakdown of release 1.0 rebuilt (sized_eco2): sign-off power check 70.45 mW,,,,,,,
-21_drc_alone,2026-12-22,13f0931 (configuration signoff/lvd_drc.toml at patience 1.85),sign-off DRC alone on release 1.0's sized GDS (in progress at this row: see runs/21_drc_alone.rst),,,,,0 (main deck and extra parts 1 2 3 5),,
+21_drc_alone,2026-12-22,13f0931 (configuration signoff/lvd_drc.toml at patience 1.85),sign-off DRC alone on release 1.0's sized GDS; latch-up and general front-end parts not finished after 304 min alone (time-out 333 min at the session's end),,,,,0 (main deck and extra parts 1 2 3 5),,
 22_power_flow,2026-12-22,5a60691,power changes to GDS (sized before the ECO rounds); own power estimate 42.5 mW against 70.0 for release 1.0 by the same method,,,,0,,661630,36703

@@ -36,7 +36,8 @@ The whole runs of run 19, which include the kit's extra DRC rules, ended as foll
 
 The one open item of each is the DRC's run, held open by the latch-up part of the extra rules
 (LU.c, LU.c1), which sign-off runs flat on one core. It has never finished on this 6.9 mm2 die: it was stopped at its
-180-minute time-out in runs 14, 17 and 19. The pending list keeps a `tool:` row for it on each
+180-minute time-out in runs 14, 17 and 19, and alone on the machine it had not finished after
+304 minutes (run 21). The pending list keeps a `tool:` row for it on each
 configuration. The project's own check `make drc-latchup` stands in: it runs the kit's two rules
 flat in tiles on four threads and found 0 markers on both outlines of run 19 in 20 and 18
 minutes, and it fails on a drawn butted tie that runs past its rule. The main deck and four
@@ -149,8 +150,10 @@ whole runs' DRC; at commit a212b5f, on an idle machine, it took 5.2 minutes.
   flops against 5,665, since synthesis no longer keeps two bits of the walk's branch metric
   registers; the cause was not traced. The verification note on mutant 19 no longer holds for
   the new RTL (design review P3).
-- The DRC alone on release 1.0's sized GDS (run 21, `runs/21_drc_alone.rst`) was still running
-  its latch-up and general front-end parts when this README was written.
+- The DRC alone on release 1.0's sized GDS (run 21, `runs/21_drc_alone.rst`): with no other
+  sign-off run on the machine, the latch-up part and the general front-end part had not finished
+  after 304 minutes, at 2.3 GB and 4.4 GB. A whole run that passes therefore does not fit one
+  session after the two hours of the flow, and the whole runs are not signed off because of it.
 - Sign-off holds about 7 GB a run, and the DRC's parts of a whole run about 9 GB more: three
   runs side by side were killed by the kernel here (run 17), so at most two whole runs, or one
   whole and one release run, go together on this machine.
