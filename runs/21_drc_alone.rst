@@ -49,7 +49,8 @@ At 00:57, after 304 minutes alone, neither the latch-up part nor the general fro
 finished, and neither log had printed a line (klayout writes the part's lines at its end). Their
 time-out of 333 minutes falls at 01:26, at the end of the session, so the run gives no verdict
 and no marker count for them. The machine had no other sign-off run in that time, one flow at
-four threads until 21:46 and nothing heavy after it, so these figures are the third attempt, and
+four threads until 21:46, and after it only short simulations and timing queries on two
+threads, so these figures are the third attempt, and
 the first one alone: each part needs more than five hours flat on one core on this die. In run
 17 the general front-end part finished in 159 minutes beside other runs; here it ran almost
 twice as long alone, on a GDS that differs only in its date records, which was not explained.
