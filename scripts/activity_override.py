@@ -11,6 +11,8 @@ output take the rates that make duty counted on the changed RTL.
 import re
 import sys
 
+from power_breakdown import read_duty
+
 activity, duty_path, window_ns, out_activity, out_override = sys.argv[1:]
 seconds = float(window_ns) * 1e-9
 changed = re.compile(r'::so::activity\((clkbuf_|clkload|u_met_ram\\\[\d\\\]\.u_bank\.(capture|row_data|u_capture_gate|u_row_gate)|'
@@ -25,15 +27,8 @@ with open(out_activity, "w") as out:
         kept += line.startswith("set ")
         out.write(line)
 
-counts = {}
-cycles = None
-for line in open(duty_path):
-    fields = line.split()
-    if len(fields) > 2 and fields[0] != "name" and fields[1] != "-":
-        counts[fields[0]] = int(fields[1])
-        cycles = int(fields[2])
-if not counts or not cycles:
-    sys.exit(f"activity_override: no counts in {duty_path}")
+counts = read_duty(duty_path)
+cycles = counts["unit.cycles"]
 
 lines = []
 for bank in range(8):

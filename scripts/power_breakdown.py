@@ -66,7 +66,7 @@ def read_duty(path):
     counts = {}
     for line in open(path):
         fields = line.split()
-        if fields and fields[0].startswith(("sram.", "unit.")):
+        if fields and fields[0].startswith(("sram.", "unit.", "gate.")):
             counts[fields[0]] = int(fields[1])
     if "unit.cycles" not in counts:
         fail(f"no unit.cycles row in {path}")
