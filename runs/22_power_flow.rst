@@ -68,6 +68,9 @@ bits of the walk's branch metric registers (``u_walk.branch0[0]`` and ``u_walk.b
 which release 1.0's netlist has, and the cause was not traced. The bench on the netlist and the
 equivalence check of the next sign-off run judge it.
 
+``runs/22_layout.png`` is the routed database (``make layout-png-routed FLOW_VARIANT=sized``), and
+``runs/22_power_flow.txt`` holds the report lines that the figures above come from.
+
 Not done
 --------
 
