@@ -66,7 +66,10 @@ An own estimate on that database with run 20's activity, adjusted to the new ena
 42.5 mW where the same method gives 70.0 mW for release 1.0. These are not sign-off's figures:
 the ECO rounds, the reduced outline, the views and both sign-off runs of release 1.1 are still to
 run. The bench's twelve runs pass on the new RTL with release 1.0's cycle counts (2,061 and
-6,250), and the cycle counts, ports and registers are unchanged.
+6,250), and the cycle counts, ports and registers are unchanged. CI (`.ci/run` from a clean
+clone of eda55f6 with an empty HOME) passed with the new RTL: sign-off's bench 16 of 16,
+coverage 3 of 3, and mutants at 86.7% and 75% of the control mutants, release 1.0's 26 of 30 and
+15 of 20.
 
 The Liberty views now leave out the resets' arcs (`doc/integration.rst`, "Timing views"); the
 committed views are those of release 1.0 until the views of release 1.1 are rebuilt, so the
