@@ -154,7 +154,12 @@ been done.
      - minor
      - None in the design. The mutant is now killed by run ``workload``; the verification
        note is corrected once the mutants are run on the new RTL.
-     - The mutants of the next sign-off run.
+     - The mutants of sign-off at commit 1a675d8: the draw no longer holds this change, and
+       the verification note lists that draw's survivors. The change planted by hand on bank 3 of
+       a scratch copy of the RTL at that commit, built by Verilator 5.046 with assertions off:
+       run ``workload`` fails on frame 0's output beats (``BENCH FAIL: 10 errors``); with
+       assertions on, the walk's assertion "row arrived without the bank of its state" fires
+       first, at 9,396 ns.
    * - P4
      - The candidate table's 448 registers were clocked in every cycle and written twice a frame
        on the workload, for 2.2 of the block's 70.1 mW.
