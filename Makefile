@@ -198,12 +198,15 @@ layout-png-routed:
 		-rd lefs="$(subst --lef ,,$(kit_lefs) $(sram_lefs))" -rd out=$(LAYOUT_PNG)
 
 # sign-off: the sized outline (FLOW_VARIANT) from a clean start to GDS, two rounds of the timing
-# ECO (variants V_eco and V_eco2), the reduced outline by the outline ECO, the project's own
-# checks and the views of both, then the whole sign-off runs of both outlines side by side
+# ECO (variants V_eco and V_eco2), the reduced outline by the outline ECO (reduced), the clock ECO
+# of flow/clock_split_eco.tcl on both (V_eco3 and reduced_eco), the project's own checks and the
+# views of both, then the whole sign-off runs of both outlines side by side
 .PHONY: signoff signoff-run signoff-extract eco-round scan-shift ir-drop
 # a clean start for the variant that sign-off builds, its ECO rounds, the reduced outline and their
 # sign-off folders; every other variant under build/flow stays
-signoff_variants = $(FLOW_VARIANT) $(FLOW_VARIANT)_eco $(FLOW_VARIANT)_eco2 reduced
+final_sized = $(FLOW_VARIANT)_eco3
+final_reduced = reduced_eco
+signoff_variants = $(FLOW_VARIANT) $(FLOW_VARIANT)_eco $(FLOW_VARIANT)_eco2 reduced $(final_sized) $(final_reduced)
 .PHONY: clean-variant
 clean-variant:
 	rm -rf $(foreach v,$(signoff_variants),$(foreach d,results logs reports objects,$(flow_dir)/$(d)/ihp-sg13g2/lvd/$(v)) \
@@ -223,6 +226,8 @@ signoff: clean-variant
 	$(MAKE) eco-round ECO_FROM=$(FLOW_VARIANT)_eco ECO_VARIANT=$(FLOW_VARIANT)_eco2
 	$(call stamp,outline-eco)
 	$(MAKE) outline-eco REDUCED_FROM=$(FLOW_VARIANT)_eco2
+	$(call stamp,clock-eco)
+	$(MAKE) -j2 clock-eco-both FLOW_VARIANT=$(FLOW_VARIANT)
 	$(call stamp,own-checks)
 	$(MAKE) own-checks FLOW_VARIANT=$(FLOW_VARIANT)
 	$(call stamp,handoff)
@@ -237,38 +242,46 @@ half_cores = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 .PHONY: signoff-both signoff-both-full signoff-both-reduced
 signoff-both: signoff-both-full signoff-both-reduced
 signoff-both-full:
-	$(call stamp,signoff-run-$(FLOW_VARIANT)_eco2)
-	$(MAKE) signoff-run FLOW_VARIANT=$(FLOW_VARIANT)_eco2 NUM_CORES=$(half_cores)
-	$(MAKE) ir-drop FLOW_VARIANT=$(FLOW_VARIANT)_eco2
-	$(call stamp,end-$(FLOW_VARIANT)_eco2)
+	$(call stamp,signoff-run-$(final_sized))
+	$(MAKE) signoff-run FLOW_VARIANT=$(final_sized) NUM_CORES=$(half_cores)
+	$(MAKE) ir-drop FLOW_VARIANT=$(final_sized)
+	$(call stamp,end-$(final_sized))
 signoff-both-reduced:
 	$(call stamp,signoff-run-reduced)
-	$(MAKE) signoff-run FLOW_VARIANT=reduced NUM_CORES=$(half_cores)
-	$(MAKE) ir-drop FLOW_VARIANT=reduced
+	$(MAKE) signoff-run FLOW_VARIANT=$(final_reduced) NUM_CORES=$(half_cores)
+	$(MAKE) ir-drop FLOW_VARIANT=$(final_reduced)
 	$(call stamp,end-reduced)
+
+# the clock ECO on the final sized database and on the reduced outline made from it
+.PHONY: clock-eco-both clock-eco-sized clock-eco-reduced
+clock-eco-both: clock-eco-sized clock-eco-reduced
+clock-eco-sized:
+	$(MAKE) eco ECO_FROM=$(FLOW_VARIANT)_eco2 ECO_VARIANT=$(final_sized) ECO_SCRIPT=flow/clock_split_eco.tcl NUM_CORES=$(half_cores)
+clock-eco-reduced:
+	$(MAKE) eco ECO_FROM=reduced ECO_VARIANT=$(final_reduced) ECO_SCRIPT=flow/clock_split_eco.tcl NUM_CORES=$(half_cores)
 
 # the project's own checks of both outlines
 .PHONY: own-checks handoff-both
 own-checks:
 	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan FLOW_VARIANT=$(FLOW_VARIANT)_eco2 CHECK_STAGE=6_final
-	$(MAKE) check-floorplan FLOW_VARIANT=reduced CHECK_STAGE=6_final
-	$(MAKE) scan-shift FLOW_VARIANT=$(FLOW_VARIANT)_eco2
-	$(MAKE) scan-shift FLOW_VARIANT=reduced
+	$(MAKE) check-floorplan FLOW_VARIANT=$(final_sized) CHECK_STAGE=6_final
+	$(MAKE) check-floorplan FLOW_VARIANT=$(final_reduced) CHECK_STAGE=6_final
+	$(MAKE) scan-shift FLOW_VARIANT=$(final_sized)
+	$(MAKE) scan-shift FLOW_VARIANT=$(final_reduced)
 	$(MAKE) fourstate
-	$(MAKE) abstract FLOW_VARIANT=$(FLOW_VARIANT)_eco2
-	$(MAKE) abstract FLOW_VARIANT=reduced
-	$(MAKE) compare-pins FULL_VARIANT=$(FLOW_VARIANT)_eco2 REDUCED_VARIANT=reduced
-	$(MAKE) drc-latchup FLOW_VARIANT=$(FLOW_VARIANT)_eco2
-	$(MAKE) drc-latchup FLOW_VARIANT=reduced
+	$(MAKE) abstract FLOW_VARIANT=$(final_sized)
+	$(MAKE) abstract FLOW_VARIANT=$(final_reduced)
+	$(MAKE) compare-pins FULL_VARIANT=$(final_sized) REDUCED_VARIANT=$(final_reduced)
+	$(MAKE) drc-latchup FLOW_VARIANT=$(final_sized)
+	$(MAKE) drc-latchup FLOW_VARIANT=$(final_reduced)
 
 # views of both outlines from sign-off's extraction, ahead of the sign-off runs that hold the
 # committed views to them
 handoff-both:
-	$(MAKE) signoff-extract FLOW_VARIANT=$(FLOW_VARIANT)_eco2
-	$(MAKE) -j2 handoff-check HANDOFF_VARIANT=$(FLOW_VARIANT)_eco2 HANDOFF_PARASITICS=build/signoff-extract-$(FLOW_VARIANT)_eco2/parasitics
-	$(MAKE) signoff-extract FLOW_VARIANT=reduced
-	$(MAKE) -j2 handoff-check HANDOFF_VARIANT=reduced HANDOFF_PARASITICS=build/signoff-extract-reduced/parasitics
+	$(MAKE) signoff-extract FLOW_VARIANT=$(final_sized)
+	$(MAKE) -j2 handoff-check HANDOFF_VARIANT=$(final_sized) HANDOFF_PARASITICS=build/signoff-extract-$(final_sized)/parasitics
+	$(MAKE) signoff-extract FLOW_VARIANT=$(final_reduced)
+	$(MAKE) -j2 handoff-check HANDOFF_VARIANT=$(final_reduced) HANDOFF_PARASITICS=build/signoff-extract-$(final_reduced)/parasitics
 
 signoff_out = build/signoff-$(FLOW_VARIANT)
 signoff_config = $(if $(filter reduced%,$(FLOW_VARIANT)),signoff/lvd_reduced.toml,signoff/lvd.toml)
@@ -325,7 +338,7 @@ drc-latchup:
 # the reduced outline's pins against the full outline's (design review D5): north, west and east
 # pins unchanged, the symbol pins moved with the notch's edge; the comparison of the full outline
 # with itself must fail, since its symbol pins do not move
-FULL_VARIANT ?= sized_eco2
+FULL_VARIANT ?= sized_eco3
 REDUCED_VARIANT ?= reduced
 full_def = $(flow_dir)/results/ihp-sg13g2/lvd/$(FULL_VARIANT)/6_final.def
 reduced_def = $(flow_dir)/results/ihp-sg13g2/lvd/$(REDUCED_VARIANT)/6_final.def
@@ -354,8 +367,10 @@ eco:
 	$(MAKE) eco-route FLOW_VARIANT=$(ECO_VARIANT)
 	$(MAKE) redo-report FLOW_VARIANT=$(ECO_VARIANT)
 
+# the timing ECO by default; flow/clock_split_eco.tcl for the clock split's buffers (make clock-eco)
+ECO_SCRIPT ?= flow/eco.tcl
 eco-route:
-	set -o pipefail; export LVD_ECO_SPEF=$(ECO_SPEF); $(orfs_tcl) $(CURDIR)/flow/eco.tcl 2>&1 | tee $(logs)/6_0_eco.log
+	set -o pipefail; export LVD_ECO_SPEF=$(ECO_SPEF); $(orfs_tcl) $(CURDIR)/$(ECO_SCRIPT) 2>&1 | tee $(logs)/6_0_eco.log
 
 redo-report:
 	cp $(results)/6_1_fill.sdc $(results)/6_final.sdc

@@ -16,21 +16,21 @@ The block is delivered in two outlines with the same die bounding box (3,710.88 
 and the same memory places. In the sized outline the notch is x < 1,855.68 um and y < 937.44 um.
 In the reduced outline the notch's east edge lies at x = 2,545.92 um instead.
 
-===============================  ===========================  =============================  ============================
+===============================  ===========================  =============================  ================================
 view                             file                         sized outline                  reduced outline
-===============================  ===========================  =============================  ============================
+===============================  ===========================  =============================  ================================
 abstract (LEF)                   ``lvd.lef``                  ``views/sized/``               ``views/reduced/``
 Liberty, slow and fast corner    ``lvd_<corner>.lib``         ``views/sized/``               ``views/reduced/``
 pin table                        ``lvd_pins.csv``             ``views/sized/``               ``views/reduced/``
-layout                           ``lvd.gds``                  ``build/handoff/sized_eco2/``  ``build/handoff/reduced/``
-gate-level netlist               ``lvd.v``                    ``build/handoff/sized_eco2/``  ``build/handoff/reduced/``
-parasitics, slow and fast        ``lvd_<corner>.spef``        ``build/handoff/sized_eco2/``  ``build/handoff/reduced/``
-constraints, by mode and corner  ``lvd_<mode>_<corner>.sdc``  ``build/handoff/sized_eco2/``  ``build/handoff/reduced/``
-===============================  ===========================  =============================  ============================
+layout                           ``lvd.gds``                  ``build/handoff/sized_eco3/``  ``build/handoff/reduced_eco/``
+gate-level netlist               ``lvd.v``                    ``build/handoff/sized_eco3/``  ``build/handoff/reduced_eco/``
+parasitics, slow and fast        ``lvd_<corner>.spef``        ``build/handoff/sized_eco3/``  ``build/handoff/reduced_eco/``
+constraints, by mode and corner  ``lvd_<mode>_<corner>.sdc``  ``build/handoff/sized_eco3/``  ``build/handoff/reduced_eco/``
+===============================  ===========================  =============================  ================================
 
 The corners are ``slow_1p08V_125C`` and ``fast_1p32V_m40C``, and the modes ``func`` and
-``shift``. ``make handoff HANDOFF_VARIANT=sized_eco2`` builds every view of the sized outline from
-its signed-off routed database, and ``make handoff HANDOFF_VARIANT=reduced`` those of the reduced
+``shift``. ``make handoff HANDOFF_VARIANT=sized_eco3`` builds every view of the sized outline from
+its signed-off routed database, and ``make handoff HANDOFF_VARIANT=reduced_eco`` those of the reduced
 outline. The build directory also holds a copy of each committed view. Sign-off compares the
 committed abstract, Liberty views and pin table with those that ``make handoff`` builds from the
 signed-off database. The netlist leaves out the physical-only cells.

@@ -1,5 +1,5 @@
-# hand-off views of a signed-off variant for the chip's top level: make handoff -j2 HANDOFF_VARIANT=sized_eco2
-HANDOFF_VARIANT ?= sized_eco2
+# hand-off views of a signed-off variant for the chip's top level: make handoff -j2 HANDOFF_VARIANT=sized_eco3
+HANDOFF_VARIANT ?= sized_eco3
 HANDOFF_THREADS ?= 2
 handoff_outline = $(firstword $(filter sized reduced,$(subst _, ,$(HANDOFF_VARIANT))))
 handoff_results = $(flow_dir)/results/ihp-sg13g2/lvd/$(HANDOFF_VARIANT)

@@ -7,7 +7,7 @@ if [ "$1" = "--bad" ]; then
   bad=1
   shift
 fi
-variant=${1:-sized_eco2}
+variant=${1:-sized_eco3}
 results=build/flow/results/ihp-sg13g2/lvd/$variant
 logs=build/flow/logs/ihp-sg13g2/lvd/$variant
 netlist=${2:-$results/6_final.v}

@@ -5,12 +5,13 @@ include = ["signoff/lvd.limits.toml", "signoff/lvd_common.toml"]
 # run keeps the stock time-outs, so that its verdict comes within a session; signoff/lvd_drc.toml
 # runs the DRC alone with longer ones.
 
-# the flow's database: by default the second timing ECO round of the sized outline (make signoff);
+# the flow's database: by default the clock ECO (flow/clock_split_eco.tcl) after the second timing
+# ECO round of the sized outline (make signoff);
 # -D stage=3_place judges the placed one while the later stages are built, and -D variant=base_eco2
 # the first estimate of the outline
 [vars]
 stage = "6_final"
-variant = "sized_eco2"
+variant = "sized_eco3"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/lvd/$variant/1_2_yosys.v"

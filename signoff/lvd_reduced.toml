@@ -1,10 +1,12 @@
 include = ["signoff/lvd_reduced.limits.toml", "signoff/lvd_common.toml"]
 
 # The reduced outline is an ECO on the sized outline's signed-off database (make outline-eco): the
-# notch's east edge moves 690.24 um east and the symbol pins move with it.
+# notch's east edge moves 690.24 um east and the symbol pins move with it. The clock ECO
+# (flow/clock_split_eco.tcl) then runs on it as on the sized outline (reduced_eco from reduced, and
+# the base sized_eco3 from sized_eco2).
 [vars]
-base = "sized_eco2"
-variant = "reduced"
+base = "sized_eco3"
+variant = "reduced_eco"
 
 # files.synth is the sized outline's final netlist, scan chains included, so that equiv proves the
 # reduced outline's final netlist equal to it register by register
