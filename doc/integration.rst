@@ -116,9 +116,12 @@ fed over the whole length of its TopMetal1 straps.
 ========  =====================  =====================
 rail      sized outline          reduced outline
 ========  =====================  =====================
-VDD       0.26% (3.1 mV)       0.26% (3.1 mV)
-VSS       0.10% (1.2 mV)       0.10% (1.2 mV)
+VDD       0.147% (1.76 mV)       0.147% (1.76 mV)
+VSS       0.069% (0.83 mV)       0.070% (0.84 mV)
 ========  =====================  =====================
+
+These are release 1.1's figures, from the ``ir`` check of the release runs of run 23 (release
+1.0 gave 0.26% and 0.10% on both outlines, run 19).
 
 The chip's drop on a rail, from its supply to the block's TopMetal1 straps and along those straps
 between the TopMetal2 crossings, must therefore stay within 3% less the block's figure for that
@@ -280,26 +283,28 @@ handoff`` builds. Sign-off judges setup and hold with its own extraction and wit
 variation and clock uncertainties of the constraints, in both modes. Utilization is the placed
 standard cells without fill and decap, plus the memories, over the L's core area.
 
-===================================  ===============  ====================  ====================
-figure                               limit or target  sized outline         reduced outline
-===================================  ===============  ====================  ====================
-run                                                   19                    19
-flow commit                                           8472e8a               8472e8a
-sign-off verdict                     pass             PASS at release 1.0   PASS at release 1.0
-                                                      (13f0931)             (13f0931)
-setup slack, func mode, slow corner  0 ns or more     +0.363 ns             +0.335 ns
-hold slack, slow corner              0 ns or more     +0.148 ns             +0.148 ns
-hold slack, typical corner           0 ns or more     +0.099 ns             +0.099 ns
-hold slack, fast corner              0 ns or more     +0.062 ns             +0.062 ns
-static IR drop, VDD and VSS          3% on each rail  section "Supplies"    section "Supplies"
-power, workload, typical corner      none set         70.45 mW              70.57 mW
-utilization over the L               42% sized,       42.3%                 48.3%
+===================================  ===============  =====================  =====================
+figure                               limit or target  sized outline          reduced outline
+===================================  ===============  =====================  =====================
+run                                                   23                     23
+flow commit                                           1a675d8, clock ECO     1a675d8, clock ECO
+                                                      at 2fcbdf9             at 2fcbdf9
+variant                                               ``sized_eco3``         ``reduced_eco``
+sign-off verdict                     pass             PASS at release 1.1    PASS at release 1.1
+                                                      (2fcbdf9)              (2fcbdf9)
+setup slack, func mode, slow corner  0 ns or more     +0.349 ns              +0.343 ns
+hold slack, slow corner              0 ns or more     +0.114 ns              +0.162 ns
+hold slack, typical corner           0 ns or more     +0.066 ns              +0.092 ns
+hold slack, fast corner              0 ns or more     +0.033 ns              +0.049 ns
+static IR drop, VDD and VSS          3% on each rail  section "Supplies"     section "Supplies"
+power, workload, typical corner      at most 59.9 mW  42.09 mW               42.24 mW
+utilization over the L               42% sized,       41.3%                  47.2%
                                      48% reduced
-cells, routed, without fill          62,000           37,974                38,106
-scan chains 0 to 4, flops                              1,383, 1,382, 1,383,  as the sized outline
-                                                      1,382, 135
-``make handoff-check``               pass             pass                  pass
-===================================  ===============  ====================  ====================
+cells, routed, without fill          62,000           37,302                 37,503
+scan chains 0 to 4, flops                             1,382 in each of 0     as the sized outline
+                                                      to 3, 135 in 4
+``make handoff-check``               pass             pass                   pass
+===================================  ===============  =====================  =====================
 
 The reduced outline has the sized outline's scan chains because its netlist is proved equal to
 the sized outline's with the chains included. ``make handoff-check`` checks on a one-instance

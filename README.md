@@ -9,74 +9,96 @@ notch for the demodulator at its southwest corner.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed design in the outline sized at RTL freeze, flow variant `sized_eco2`
+The picture is the routed design of release 1.1 in the outline sized at RTL freeze, flow variant `sized_eco3`
 (memories grey, standard cells green, the notch pink, Metal5 straps and wires gold, TopMetal1
-straps red, pins blue). `doc/layout_reduced.png` shows the reduced outline, which gives the chip
-a strip along the notch's east edge. Run 19 rebuilt both layouts exactly as the pictures show
-them (`runs/19_release.rst`).
+straps red, pins blue). `doc/layout_reduced.png` shows the reduced outline (`reduced_eco`), which
+gives the chip a strip along the notch's east edge. Both pictures are of run 23's databases
+(`runs/23_release.rst`).
 
 ## Status
 
-**Release 1.0 is commit 13f0931**, and `make signoff` at that commit rebuilds it. At that commit, with the databases of run 19,
-`signoff run signoff/lvd.toml --release` on the sized outline ends `SIGNOFF PASS lvd: 32
-passed; not applicable: frozen, levels`, and `signoff run signoff/lvd_reduced.toml --release` on
-the reduced outline ends `SIGNOFF PASS lvd_reduced: 33 passed; not applicable: levels` (`runs/19_release.txt`).
+**Release 1.1 is commit 2fcbdf9.** At that commit, with the databases of run 23,
+`signoff run signoff/lvd.toml --release` on the sized outline ends `SIGNOFF PASS lvd: 32 passed; not applicable: frozen, levels`, and
+`signoff run signoff/lvd_reduced.toml --release` on the reduced outline ends `SIGNOFF PASS lvd_reduced: 33 passed; not applicable: levels`
+(`runs/23_release.txt`). Release 1.1 draws 42.09 mW on the sized outline and 42.24 mW on
+the reduced one (sign-off's power check, workload, typical corner), against 70.45 and 70.57 mW
+for release 1.0: 40.3 and 40.1% less, within the goal of at most 59.9 mW (a `[[goal]]` on `power_mw`
+in `signoff/lvd_common.toml`, which both release runs pass). Function, cycle counts, targets and
+both outlines are those of release 1.0.
 
-Run 19 is one `make signoff FLOW_VARIANT=sized NUM_CORES=8` of both outlines from a clean
-checkout of commit 8472e8a, with no restart. Before its whole sign-off runs it was paused for
-8 minutes while its checkout was moved forward to 13f0931. That commit changes the bench, the
-notes, the pending rows and the own checks, and no input of the flow.
+Run 23 is one `make signoff FLOW_VARIANT=sized NUM_CORES=8` from a clean checkout of commit
+1a675d8 (an empty `build/`): the sized outline, two ECO rounds, the outline ECO and the own checks,
+from 01:26 to 05:50 UTC (`runs/23_release.rst`). The views were built beside the last own check by
+the same make target, `make handoff-both`, and `make signoff` was ended at that step. The first
+release runs, on those databases (`sized_eco2` and `reduced`), failed sign-off's clock pin slew
+on one register of each outline: 151.15 ps at the typical corner, against 150 ps. A buffer that
+the timing ECO adds for a tree net's far loads takes the tree buffer's master, now
+`sg13g2_buf_8`, and this one drove loads spread over 1,770 um. The clock ECO
+(`flow/clock_split_eco.tcl`, `make clock-eco-both`, now a stage of `make signoff` after the
+outline ECO) gives the nine such buffers `sg13g2_buf_16` on both outlines, as in release 1.0's
+tree, and routes only their nets again: variants `sized_eco3` and `reduced_eco`, on which the
+views and the release runs were made again. The whole sign-off runs, about 190 minutes each,
+held by the DRC's time-out (below), did not fit the session, and the release runs went first:
+**the whole runs of release 1.1 have not run.** No input of the flow but the clock ECO's stage
+changed between 1a675d8 and 2fcbdf9.
 
-The whole runs of run 19, which include the kit's extra DRC rules, ended as follows:
+Before and after, from sign-off's runs on the sized outline (release 1.0: run 19 and its power
+breakdown, run 20; release 1.1: run 23 and its breakdown, `runs/23_power_breakdown.txt`):
 
-| configuration | whole run (commit 13f0931) |
-|---|---|
-| `signoff/lvd.toml`, sized outline | `SIGNOFF OPEN lvd (not signed off): 30 passed; open: drc; not applicable: frozen, levels, record` |
-| `signoff/lvd_reduced.toml`, reduced outline | `SIGNOFF OPEN lvd_reduced (not signed off): 31 passed; open: drc; not applicable: levels, record` |
+| item | release 1.0 (13f0931) | release 1.1 (2fcbdf9) |
+|---|---|---|
+| power, workload, typical corner | 70.45 mW (reduced 70.57) | 42.09 mW (reduced 42.24) |
+| clock network | 19.40 mW, 2,297 cells | 9.35 mW, 2,400 cells |
+| registers | 14.23 mW | 9.22 mW |
+| combinational logic and repair buffers | 3.99 mW | 3.77 mW |
+| metric SRAMs, write | 9.25 mW | 5.16 mW |
+| metric SRAMs, read | 20.46 mW | 11.41 mW |
+| metric SRAMs, clock while disabled, and pins | 1.07 mW | 1.14 mW |
+| symbol and candidate SRAMs | 2.05 mW | 2.05 mW |
+| setup slack, slow corner | +0.363 ns (reduced +0.335) | +0.349 ns (reduced +0.343) |
+| hold slack, worst corner | +0.062 ns, fast | +0.033 ns, fast (reduced +0.049) |
+| cells after synthesis | 24,643 | 24,115 |
+| cells routed, without fill | 37,974 (reduced 38,106) | 37,302 (reduced 37,503) |
+| cell area | 721,291 um2 (reduced 722,097) | 671,484 um2 (reduced 673,110) |
 
-The one open item of each is the DRC's run, held open by the latch-up part of the extra rules
-(LU.c, LU.c1), which sign-off runs flat on one core. It has never finished on this 6.9 mm2 die: it was stopped at its
-180-minute time-out in runs 14, 17 and 19, and alone on the machine it had not finished after
-304 minutes (run 21). The pending list keeps a `tool:` row for it on each
-configuration. The project's own check `make drc-latchup` stands in: it runs the kit's two rules
-flat in tiles on four threads and found 0 markers on both outlines of run 19 in 20 and 18
-minutes, and it fails on a drawn butted tie that runs past its rule. The main deck and four
-other extra parts found 0 markers on both outlines. The general front-end part found 0 markers
-on the reduced outline. On the sized outline it was still running at the time-out, beside the
-release runs, and ended without a result. In run 17 it had finished in 159 minutes with 0
-markers on a GDS that differs from run 19's only in its date records. The density rules are
-not checked.
+The release 1.1 column is of `sized_eco3`; before the clock ECO, `sized_eco2` drew 42.00 mW
+with a clock network of 9.26 mW. The SRAM rows follow the power tool's weighting of each access
+kind (run 20). Counted edge by
+edge on the workload, the metric SRAMs' reads fell from 19.58 to 4.88 mW; the tool, which
+multiplies the pins' probabilities as if independent, gives 11.41.
 
-### Release 1.1, in progress
-
-Release 1.1 brings the workload's power to at most 59.9 mW on both outlines (a `[[goal]]` on
-`power_mw` in `signoff/lvd_common.toml`) at the same function, targets and outlines. Run 20
-broke release 1.0's 70.45 mW down by group and unit (`runs/20_power_breakdown.rst`, `make
-power-breakdown`). Three causes were fixed, each with its review row in `doc/design_review.rst`
-(P1 to P4):
+The causes found by run 20 and their changes, each with its review row in
+`doc/design_review.rst` (P1 to P4):
 
 | cause (release 1.0, sign-off's power check) | mW | change |
 |---|---|---|
 | each walk step enabled all eight metric SRAMs, of which it needs one | 20.46 of reads, and writes weighed by the enable | the walk enables the one or two SRAMs that can hold its step's pair (`rtl/lvd_walk.sv`) |
-| the tree builder built the clock tree of `sg13g2_buf_16` alone | 18.88 | `CTS_BUF_LIST` of `sg13g2_buf_4` and `sg13g2_buf_8` (`flow/config.mk`) |
-| the candidate table's 448 registers were clocked every cycle | 2.22 | one clock gate a rank (`rtl/lvd_cand_table.sv`) |
+| the tree builder built the clock tree of `sg13g2_buf_16` alone | 18.88 | `CTS_BUF_LIST` of `sg13g2_buf_4` and `sg13g2_buf_8` (`flow/config.mk`); the tree is now of `sg13g2_buf_8` |
+| the candidate table's 448 registers were clocked every cycle | 2.22 | one clock gate a rank (`rtl/lvd_cand_table.sv`); 0.14 mW |
 
-Run 22 took the changed design through the flow to GDS (commit 5a60691, `runs/22_power_flow.rst`).
-An own estimate on that database with run 20's activity, adjusted to the new enables, gives
-42.5 mW where the same method gives 70.0 mW for release 1.0. These are not sign-off's figures:
-the ECO rounds, the reduced outline, the views and both sign-off runs of release 1.1 are still to
-run. The bench's twelve runs pass on the new RTL with release 1.0's cycle counts (2,061 and
-6,250), and the cycle counts, ports and registers are unchanged. CI (`.ci/run` from a clean
-clone of eda55f6 with an empty HOME) passed with the new RTL: sign-off's bench 16 of 16,
-coverage 3 of 3, and mutants at 86.7% and 75% of the control mutants, release 1.0's 26 of 30 and
-15 of 20.
+What remains is led by the metric SRAMs (17.7 mW in `u_met_ram`'s macros), which the
+specification requires: every state's metric written at each of the 512 forward steps, and the
+walk's reads. The Liberty views now leave out the resets' arcs (`doc/integration.rst`, "Timing
+views").
 
-The Liberty views now leave out the resets' arcs (`doc/integration.rst`, "Timing views"); the
-committed views are those of release 1.0 until the views of release 1.1 are rebuilt, so the
-`rebuilt` check and `make handoff-check` fail on them until then.
+**Release 1.0 is commit 13f0931**, and `make signoff` at that commit rebuilds it (run 19,
+`runs/19_release.rst`). Its release runs ended `SIGNOFF PASS lvd: 32 passed; not applicable:
+frozen, levels` and `SIGNOFF PASS lvd_reduced: 33 passed; not applicable: levels`, and its whole
+runs `SIGNOFF OPEN`, each with the DRC's run as its one open item.
 
-RTL freeze is declared at commit 7802fc6: the routed runs called for no RTL change, and later
-RTL changes need a reason from a report, a review or a failing test.
+The kit's extra DRC rules are in the whole runs only (sign-off leaves them out of a release of
+over 10,000 cells). Their latch-up part (LU.c, LU.c1), which sign-off runs flat on one core, has
+never finished on this 6.9 mm2 die: it was stopped at its 180-minute time-out in runs 14, 17 and
+19, and alone on the machine it had not finished after 304 minutes (run 21). The pending list
+keeps a `tool:` row for it on each configuration. The project's own check `make drc-latchup`
+stands in: it runs the kit's two rules flat in tiles and found 0 markers on both outlines of run
+23 (`sized_eco3` in 45.3 minutes at four threads, `reduced_eco` in 36.9), and it fails on a drawn
+butted tie that runs past its rule. In earlier whole runs the main deck and four other extra parts found 0 markers on both
+outlines; the general front-end part finished with 0 markers in run 17 and had not finished
+after 304 minutes alone in run 21. The density rules are not checked.
+
+RTL freeze is declared at commit 7802fc6; release 1.1's RTL changes (the walk's SRAM enables and
+the candidate table's clock gates) each have the breakdown as their reason and a review row.
 
 ### Outlines
 
@@ -101,75 +123,81 @@ variant `base` for runs 01 to 14.
 
 ### Figures
 
-Figures come from run 19 (flow at commit 8472e8a): the release runs at commit 13f0931 for
-sign-off's figures, the bench
-check of the same runs for the cycle counts, and the project's scripts on the same databases
-(`runs/19_release.rst`). They equal those of runs 17 and 18, whose databases run 19 rebuilt
-exactly.
+Figures come from run 23 (flow at commit 1a675d8, the clock ECO at 2fcbdf9): the release runs at
+commit 2fcbdf9 for sign-off's figures, the bench check of the same runs for the cycle counts, and
+the project's scripts on the same databases (`runs/23_release.rst`). Release 1.0's figures are in run 19
+(`runs/19_release.rst`).
 
-| target (specification) | limit | sized outline (`sized_eco2`) | reduced outline (`reduced`) |
+| target (specification) | limit | sized outline (`sized_eco3`) | reduced outline (`reduced_eco`) |
 |---|---|---|---|
-| setup, `clk` 8.695 ns | slack >= 0, every corner | +0.363 ns at the slow corner, TNS 0 | +0.335 ns, TNS 0 |
-| hold, both modes | slack >= 0, every corner | +0.148 slow, +0.099 typical, +0.062 fast (ns) | the same |
-| slew, capacitance, fanout, clock pin slew | Liberty and SDC limits, 150 ps | met | met |
+| setup, `clk` 8.695 ns | slack >= 0, every corner | +0.349 ns at the slow corner, TNS 0 | +0.343 ns, TNS 0 |
+| hold, both modes | slack >= 0, every corner | +0.114 slow, +0.066 typical, +0.033 fast (ns) | +0.162, +0.092, +0.049 (ns) |
+| slew, capacitance, fanout, clock pin slew | Liberty and SDC limits, 150 ps | met (electrical 19 of 19, clocks 16 of 16) | met (the same) |
 | sustained frame interval | 3,200 cycles | 2,061 cycles | 2,061 cycles |
 | list of eight | 18,000 cycles | 6,250 cycles | 6,250 cycles |
-| size | about 31,000 cells (bar 62,000) | 24,643 after synthesis; 37,974 routed, without fill | 38,106 routed |
+| size | about 31,000 cells (bar 62,000) | 24,115 after synthesis; 37,302 routed, without fill | 37,503 routed |
 | die area | at most 6,943,500 um2 | 6,943,428 um2 | 6,943,428 um2 |
-| utilization over the L | 42% sized, 48% reduced | 42.3% | 48.3% |
-| static IR drop | 3% per rail | 0.26% VDD, 0.10% VSS | 0.26% VDD, 0.10% VSS |
-| power | none set | 70.45 mW, workload, typical corner | 70.57 mW |
+| utilization over the L | 42% sized, 48% reduced, at RTL freeze | 41.3% (release 1.0: 42.3%) | 47.2% (48.3%) |
+| static IR drop | 3% per rail | 0.15% VDD, 0.07% VSS (sign-off's `ir`) | 0.15% VDD, 0.07% VSS |
+| power | at most 59.9 mW (goal of release 1.1) | 42.09 mW, workload, typical corner | 42.24 mW |
 | router markers, antennas | 0 | 0, clean | 0, clean |
 | LVS | clean | 12 of 12 | 12 of 12 |
-| DRC | clean | main deck 0 markers; extra rules see Status; `make drc-latchup` 0 markers | the same |
+| DRC | clean | main deck 0 markers (3 of 3); extra rules see Status; `make drc-latchup` 0 markers | main deck 0 markers; `make drc-latchup` 0 markers |
 | gate-level bench, RTL match, equivalence | pass | 24 of 24, 6 of 6, 6 of 6 | the same; equiv against the sized netlist, scan included |
-| frozen against the sized database | logic, pin order, outline, pins but `sym_*` | | pass; 8 cells added, 202 moved, 697 nets rerouted |
-| scan | 4 chains in `clk`, 1 in `ring_clk` | 1,383, 1,382, 1,383, 1,382 and 135 flops shift clean | the same |
+| frozen against the sized database | logic, pin order, outline, pins but `sym_*` | | pass, 5 of 5: 0 changes in logic, pin order, outline and pins but the symbol pins |
+| scan | 4 chains in `clk`, 1 in `ring_clk` | 1,382 flops in each of chains 0 to 3 and 135 in chain 4 shift clean | the same |
 | mutants, coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 15 of 20; 100% lines, 99.2% branches | the same |
 | abstract | the L, nothing in the notch or on TopMetal2 | pass (`scripts/check_abstract.py`) | pass |
 | pins against the sized outline | north and west unchanged | | pass, symbol pins moved 690.24 um (`scripts/compare_pins.py`) |
 | hand-off views | rebuilt equal to the committed | pass (`rebuilt`, `make handoff-check`) | pass |
 
-The worst setup path of run 15 (+0.120 ns, `u_crc.busy` into the stack) ran through X1 drivers
-on about 600 um of wire between the CRC unit and the stack. The ECO now repairs setup to a
-margin of 0.3 ns against sign-off's extraction, before it splits far clock loads; the path was
-sized up and the worst slack is +0.363 ns, on a stack clock gate's enable. The reduced outline's
-ECO cost 0.028 ns of it. CI (`.ci/run` from a clean clone with an empty HOME, the bench and the
-placement side by side at four threads each) passed at commit 13f0931 in 7.9 minutes, beside the
-whole runs' DRC; at commit a212b5f, on an idle machine, it took 5.2 minutes.
+The utilization targets fixed the outlines at RTL freeze; release 1.1 keeps both outlines, so
+utilization fell with the cells' area (671,484 um2 against 721,291; `scripts/check_floorplan.py`). The worst setup path,
++0.349 ns, runs from the walk's stack entry register into a stack slot's clock gate enable
+(`u_walk.stack_entry[31]` to `u_stack.g_slot[19].u_gate`), as in release 1.0. The reduced
+outline's ECO cost 0.005 ns of it.
 
 ### Open
 
+- **The whole sign-off runs of release 1.1 have not run** (run 23): after the flow, the own checks,
+  the clock ECO, the views and the release runs there was no room in the session for their 190
+  minutes. They are the next run,
+  `make signoff-both FLOW_VARIANT=sized NUM_CORES=8` at commit 2fcbdf9 on run 23's databases.
+- `make signoff` with the clock ECO in its chain has not run in one piece from a clean checkout:
+  run 23 ran the chain of 1a675d8 and then the clock ECO stage as committed in 2fcbdf9.
 - The latch-up part of the kit's extra DRC rules (LU.c, LU.c1) has not finished within sign-off's
-  time-out on this die in any whole run (`tool:` rows in `signoff/pending`), so neither whole run
-  passes. The own check `make drc-latchup` stands in for it. In run 19 the general front-end part
+  time-out on this die in any whole run (`tool:` rows in `signoff/pending`), so no whole run has
+  passed. The own check `make drc-latchup` stands in for it. In run 19 the general front-end part
   of the sized outline also reached the time-out.
-- Density rules are not checked.
-- The Liberty views carry no derate or clock uncertainty; the chip applies its own
-  (`doc/integration.rst`, section "Timing views"). The committed views of release 1.0 still give
-  the resets setup arcs, which the view writer now leaves out.
-- Release 1.1 is not signed off: its ECO rounds, reduced outline, views, bench on the netlist,
-  coverage, mutants and sign-off runs have not run (run 22). The flow's netlist has 5,663 scan
-  flops against 5,665, since synthesis no longer keeps two bits of the walk's branch metric
-  registers; the cause was not traced. The verification note on mutant 19 no longer holds for
-  the new RTL (design review P3).
 - The DRC alone on release 1.0's sized GDS (run 21, `runs/21_drc_alone.rst`): with no other
   sign-off run on the machine, the latch-up part and the general front-end part had not finished
   after 304 minutes, at 2.3 GB and 4.4 GB. A whole run that passes therefore does not fit one
-  session after the two hours of the flow, and the whole runs are not signed off because of it.
+  session after the flow, and the whole runs are not signed off because of it.
+- Density rules are not checked.
+- The Liberty views carry no derate or clock uncertainty; the chip applies its own
+  (`doc/integration.rst`, section "Timing views").
+- Sign-off's power check weighs each SRAM access kind by its pins' probabilities as if they were
+  independent. Counted edge by edge, the metric SRAMs' reads are 4.88 mW where the check gives
+  11.41, and their writes 15.87 where it gives 5.16 (`runs/23_power_breakdown.txt`). With every
+  SRAM's access kinds counted so and the rest as the check gives it, the sized outline would draw
+  about 49 mW, also below the goal of 59.9 mW. That sum is the project's own, not sign-off's.
 - Sign-off holds about 7 GB a run, and the DRC's parts of a whole run about 9 GB more: three
   runs side by side were killed by the kernel here (run 17), so at most two whole runs, or one
   whole and one release run, go together on this machine.
 - Weaknesses found and listed: mutant survivors judged equivalent or timing-only, each with its
   argument in the verification notes, section "Mutant survivors" (among them bit 9 of the walk's
-  excess count, which no input reaches, and the candidate store's collision hold, which only an
-  assertion sees with the kit's model); the bench's register check lets a frame length below 24
-  read back as 24; the empty-stack end of a list is reached by no vector; the scan shift bench
-  checks shifting only, with zero-delay cells; the ECOs' step that puts a delay cell at each hold
-  endpoint that repair_timing leaves found none in runs 14 to 19 and was exercised only in a trial
-  session on run 13's database; the outline ECO moves 203 cells by its own count
-  and sign-off's frozen check counts 202, a difference not traced; the latch-up check's bad case
-  lies inside one tile, so no failing input crosses a tile's edge.
+  excess count, which no input reaches, and the candidate store's held address, whose argument
+  rests on an assertion that the bench holds and that was not proved); the bench's register check
+  lets a frame length below 24 read back as 24; the empty-stack end of a list is reached by no
+  vector; the scan shift bench checks shifting only, with zero-delay cells; the ECOs' step that
+  puts a delay cell at each hold endpoint that repair_timing leaves found none in runs 14 to 23
+  and was exercised only in a trial session on run 13's database; the latch-up check's bad case
+  lies inside one tile, so no failing input crosses a tile's edge; the flow's stages took longer
+  in run 23 than in run 19, which was not traced; the two walk flops that synthesis no longer
+  keeps are explained by reading the RTL, and `equiv` passes, but the synthesis step that removed
+  them was not traced; the clock ECO gives all nine far-load buffers `sg13g2_buf_16`, although
+  one had failed, and the outline ECO's own far-load split (`outline_clock_buffer_*`, none in run
+  23) still copies the tree's `sg13g2_buf_8` and is not resized by it.
 - Repeated code not mended: the far-load clock split and the residual hold step stand in both
   `flow/eco.tcl` and `flow/outline_eco.tcl` (the base ECO is kept as the frozen design ran it);
   the notch blockage is found by the same loop in `flow/macros.tcl`, `flow/pins.tcl` and
@@ -177,7 +205,7 @@ whole runs' DRC; at commit a212b5f, on an idle machine, it took 5.2 minutes.
 
 ## Hand-off
 
-`make handoff HANDOFF_VARIANT=sized_eco2` (or `reduced`) builds each outline's views under
+`make handoff HANDOFF_VARIANT=sized_eco3` (or `reduced_eco`) builds each outline's views under
 `build/handoff/`: GDS, the L-shaped LEF abstract, Liberty at the slow and the fast corner (one
 corner a session, from constraints without driving cells), the gate-level netlist, SPEF of both
 corners, stand-alone SDC by mode and corner, and a pin table. The abstracts, Liberty files and
@@ -213,9 +241,10 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and GNU make.
 | `make test` | the model's tests, then `signoff run signoff/lvd.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | the flow through placement, under `build/flow` |
 | `make ci` | what CI runs: `make test`, the flow through placement from a clean start, its log and floorplan checks, and `signoff run --early` on the placed database |
-| `make signoff` | both outlines from a clean start of their variants: the sized outline to GDS, two timing ECO rounds against sign-off's extraction, the outline ECO, the project's own checks, the views, and the whole sign-off runs of both outlines side by side (hours; outside CI) |
-| `make signoff-run` | `signoff run --record` on a built variant (`signoff/lvd_reduced.toml` for `reduced`) |
+| `make signoff` | both outlines from a clean start of their variants: the sized outline to GDS, two timing ECO rounds against sign-off's extraction, the outline ECO, the clock ECO on both outlines, the project's own checks, the views, and the whole sign-off runs of both outlines side by side (hours; outside CI) |
+| `make signoff-run` | `signoff run --record` on a built variant (`signoff/lvd_reduced.toml` for `reduced_eco`) |
 | `make outline-eco` | the reduced outline from the sized outline's routed database |
+| `make clock-eco-both` | the clock ECO (`flow/clock_split_eco.tcl`): the timing ECO's far-load clock buffers become `sg13g2_buf_16`, on `sized_eco2` and `reduced` (variants `sized_eco3` and `reduced_eco`) |
 | `make abstract` | the L-shaped abstract of a routed variant and its check |
 | `make compare-pins` | the reduced outline's pins against the sized outline's |
 | `make drc-latchup` | the latch-up rules LU.c and LU.c1 of the kit's extra DRC rules on a routed variant, flat in tiles, and the check's bad case |
