@@ -199,7 +199,9 @@ outline's ECO cost 0.005 ns of it.
   one had failed, and the outline ECO's own far-load split (`outline_clock_buffer_*`, none in run
   23) still copies the tree's `sg13g2_buf_8` and is not resized by it.
 - Repeated code not mended: the far-load clock split and the residual hold step stand in both
-  `flow/eco.tcl` and `flow/outline_eco.tcl` (the base ECO is kept as the frozen design ran it);
+  `flow/eco.tcl` and `flow/outline_eco.tcl`, and the antenna rounds of routing and the fill in
+  both `flow/eco_finish.tcl` (moved from `flow/eco.tcl` unchanged) and `flow/outline_eco.tcl`
+  (the base ECO is kept as the frozen design ran it);
   the notch blockage is found by the same loop in `flow/macros.tcl`, `flow/pins.tcl` and
   `flow/abstract.tcl`; the notch rounding is written in Tcl and in Python.
 
