@@ -155,7 +155,9 @@ The utilization targets fixed the outlines at RTL freeze; release 1.1 keeps both
 utilization fell with the cells' area (671,484 um2 against 721,291; `scripts/check_floorplan.py`). The worst setup path,
 +0.349 ns, runs from the walk's stack entry register into a stack slot's clock gate enable
 (`u_walk.stack_entry[31]` to `u_stack.g_slot[19].u_gate`), as in release 1.0. The reduced
-outline's ECO cost 0.005 ns of it.
+outline's ECO cost 0.006 ns of it. CI (`.ci/run` from a clean clone of 590f585 with an empty
+HOME) passed in about 10 minutes, beside no other run: bench 16 of 16, coverage 3 of 3, mutants
+2 of 2, and the placement's checks.
 
 ### Open
 
