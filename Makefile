@@ -367,7 +367,7 @@ eco:
 	$(MAKE) eco-route FLOW_VARIANT=$(ECO_VARIANT)
 	$(MAKE) redo-report FLOW_VARIANT=$(ECO_VARIANT)
 
-# the timing ECO by default; flow/clock_split_eco.tcl for the clock split's buffers (make clock-eco)
+# the timing ECO by default; flow/clock_split_eco.tcl for the clock split's buffers (make clock-eco-both)
 ECO_SCRIPT ?= flow/eco.tcl
 eco-route:
 	set -o pipefail; export LVD_ECO_SPEF=$(ECO_SPEF); $(orfs_tcl) $(CURDIR)/$(ECO_SCRIPT) 2>&1 | tee $(logs)/6_0_eco.log

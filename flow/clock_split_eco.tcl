@@ -31,9 +31,7 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-if {$resized == 0} {
-  error "clock_split_eco: no far-load clock buffer to resize"
-}
+# a database without such buffers passes through, with nothing to route again
 puts "clock_split_eco: $resized buffers resized"
 
 source [file join [file dirname [info script]] eco_finish.tcl]
