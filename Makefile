@@ -324,16 +324,21 @@ abstract:
 
 # the latch-up rules LU.c and LU.c1 of the kit's extra DRC rules, which sign-off's whole run has
 # not finished on this die (signoff/pending), flat in tiles; the check must fail on a drawn
-# butted tie that runs past its rule
-.PHONY: drc-latchup
+# butted tie that runs past its rule, inside one tile and across a tile line
+.PHONY: drc-latchup drc-latchup-bad
 latchup_bad = build/latchup-bad
-drc-latchup:
+drc-latchup: drc-latchup-bad
 	python3 scripts/drc_latchup.py $(results)/6_final.gds build/latchup-$(FLOW_VARIANT) --threads $(NUM_CORES)
+drc-latchup-bad:
 	mkdir -p $(latchup_bad)
 	python3 scripts/latchup_bad_case.py $(latchup_bad)/bad.gds
 	! python3 scripts/drc_latchup.py $(latchup_bad)/bad.gds $(latchup_bad) --threads 1 > $(latchup_bad).log
 	grep -q "LATCHUP FAIL LU.c: 1 markers" $(latchup_bad).log
 	grep -q "LATCHUP FAIL LU.c1: 1 markers" $(latchup_bad).log
+	python3 scripts/latchup_bad_case.py $(latchup_bad)/across.gds --across-tile
+	! python3 scripts/drc_latchup.py $(latchup_bad)/across.gds $(latchup_bad)/across --threads 1 > $(latchup_bad)-across.log
+	grep -q "LATCHUP FAIL LU.c: 1 markers" $(latchup_bad)-across.log
+	grep -q "LATCHUP FAIL LU.c1: 1 markers" $(latchup_bad)-across.log
 
 # the reduced outline's pins against the full outline's (design review D5): north, west and east
 # pins unchanged, the symbol pins moved with the notch's edge; the comparison of the full outline

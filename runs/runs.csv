@@ -12,7 +12,7 @@ run,date,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 10_global_route_ties,2026-12-21,de8ef2c,global route (cts_dev),0.13,0.00,0.05,0,,696056,36704
 11_route_signoff,2026-12-21,de8ef2c,GDS and full sign-off (cts_dev),0.42,0.00,-0.21,0,,696372,36762
 12_eco,2026-12-21,eba9c35,timing ECO on the routed database and full sign-off (eco),0.43,0.00,-0.06,0,,705274,37300
-13_rebuild,2026-12-21,6eaa6c4,GDS (base from synthesis, no ECO; sign-off without lock/drc/lvs/ir),0.77,0.00,-0.136,0,,,
+13_rebuild,2026-12-21,6eaa6c4,"GDS (base from synthesis, no ECO; sign-off without lock/drc/lvs/ir)",0.77,0.00,-0.136,0,,,
 14_estimate_signoff,2026-12-21,98333fd,two ECO rounds and a whole sign-off run (base_eco2),0.74,0.00,0.083,0,0 (main deck; extra parts 0 and 4 timed out),701331,37029
 15_sized,2026-12-21,413ca28,sized outline to GDS with two ECO rounds; whole sign-off run and release run SIGNOFF PASS (sized_eco2),0.12,0.00,0.062,0,0 (release run: main deck; extra rules left out over 10000 cells),721197,37970
 16_reduced,2026-12-21,413ca28,reduced outline to GDS with two ECO rounds; layout checks of sign-off (reduced_eco2),0.65,0.00,0.038,0,not run,706526,37368

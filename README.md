@@ -93,7 +93,7 @@ never finished on this 6.9 mm2 die: it was stopped at its 180-minute time-out in
 keeps a `tool:` row for it on each configuration. The project's own check `make drc-latchup`
 stands in: it runs the kit's two rules flat in tiles and found 0 markers on both outlines of run
 23 (`sized_eco3` in 45.3 minutes at four threads, `reduced_eco` in 36.9), and it fails on a drawn
-butted tie that runs past its rule. In earlier whole runs the main deck and four other extra parts found 0 markers on both
+butted tie that runs past its rule, both inside one tile and across a tile line (`make drc-latchup-bad`). In earlier whole runs the main deck and four other extra parts found 0 markers on both
 outlines; the general front-end part finished with 0 markers in run 17 and had not finished
 after 304 minutes alone in run 21. The density rules are not checked.
 
@@ -194,7 +194,8 @@ HOME) passed in about 10 minutes, beside no other run: bench 16 of 16, coverage 
   vector; the scan shift bench checks shifting only, with zero-delay cells; the ECOs' step that
   puts a delay cell at each hold endpoint that repair_timing leaves found none in runs 14 to 23
   and was exercised only in a trial session on run 13's database; the latch-up check's bad case
-  lies inside one tile, so no failing input crosses a tile's edge; the flow's stages took longer
+  across a tile line (added after run 23) was built on a layout of two tiles, read from KLayout's
+  debug output, and not on the die's grid of tiles; the flow's stages took longer
   in run 23 than in run 19, which was not traced; the two walk flops that synthesis no longer
   keeps are explained by reading the RTL, and `equiv` passes, but the synthesis step that removed
   them was not traced; the clock ECO gives all nine far-load buffers `sg13g2_buf_16`, although
@@ -251,7 +252,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and GNU make.
 | `make clock-eco-both` | the clock ECO (`flow/clock_split_eco.tcl`): the timing ECO's far-load clock buffers become `sg13g2_buf_16`, on `sized_eco2` and `reduced` (variants `sized_eco3` and `reduced_eco`) |
 | `make abstract` | the L-shaped abstract of a routed variant and its check |
 | `make compare-pins` | the reduced outline's pins against the sized outline's |
-| `make drc-latchup` | the latch-up rules LU.c and LU.c1 of the kit's extra DRC rules on a routed variant, flat in tiles, and the check's bad case |
+| `make drc-latchup` | the latch-up rules LU.c and LU.c1 of the kit's extra DRC rules on a routed variant, flat in tiles, and the check's bad cases (`make drc-latchup-bad`: one inside a tile, one across a tile line) |
 | `make handoff`, `make handoff-check` | a variant's hand-off views, and their check |
 | `make duty` | each unit's duty, the memories' access kinds and every clock gate's enable count on the workload run, in `build/duty/workload.txt` |
 | `make power-breakdown SIGNOFF_POWER=DIR` | power of a sign-off power run by group, memory access kind and unit |
