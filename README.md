@@ -243,7 +243,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and GNU make.
 
 | command | what it does |
 |---|---|
-| `make test` | the model's tests, then `signoff run signoff/lvd.toml --only lock,design,bench,coverage,mutants` |
+| `make test` | the model's tests, `signoff run signoff/lvd.toml --only lock,design,bench,coverage,mutants`, the four-state simulation and its bad case, and the latch-up check's bad cases |
 | `make place` | the flow through placement, under `build/flow` |
 | `make ci` | what CI runs: `make test`, the flow through placement from a clean start, its log and floorplan checks, and `signoff run --early` on the placed database |
 | `make signoff` | both outlines from a clean start of their variants: the sized outline to GDS, two timing ECO rounds against sign-off's extraction, the outline ECO, the clock ECO on both outlines, the project's own checks, the views, and the whole sign-off runs of both outlines side by side (hours; outside CI) |
