@@ -37,10 +37,17 @@ the timing ECO adds for a tree net's far loads takes the tree buffer's master, n
 (`flow/clock_split_eco.tcl`, `make clock-eco-both`, now a stage of `make signoff` after the
 outline ECO) gives the nine such buffers `sg13g2_buf_16` on both outlines, as in release 1.0's
 tree, and routes only their nets again: variants `sized_eco3` and `reduced_eco`, on which the
-views and the release runs were made again. The whole sign-off runs, about 190 minutes each,
-held by the DRC's time-out (below), did not fit the session, and the release runs went first:
-**the whole runs of release 1.1 have not run.** No input of the flow but the clock ECO's stage
+views and the release runs were made again. No input of the flow but the clock ECO's stage
 changed between 1a675d8 and 2fcbdf9.
+
+The whole sign-off runs of release 1.1 (run 24, `runs/24_whole.rst`: `make signoff-both` at
+commit 8a86c28, which changed no input of the design after 2fcbdf9, on run 23's databases) end
+`SIGNOFF OPEN lvd (not signed off): 30 passed; open: drc; not applicable: frozen, levels, record` and
+`SIGNOFF OPEN lvd_reduced (not signed off): 31 passed; open: drc; not applicable: levels, record`.
+Every check passed but the DRC's run: the latch-up part of the kit's extra rules reached
+sign-off's 180-minute time-out on both outlines, as in every whole run before, and the `tool:`
+row of each configuration holds it open (below). The runs wrote `runs/signoff.csv` from
+`sized_eco3` and `reduced_eco`.
 
 Before and after, from sign-off's runs on the sized outline (release 1.0: run 19 and its power
 breakdown, run 20; release 1.1: run 23 and its breakdown, `runs/23_power_breakdown.txt`):
@@ -88,14 +95,14 @@ runs `SIGNOFF OPEN`, each with the DRC's run as its one open item.
 
 The kit's extra DRC rules are in the whole runs only (sign-off leaves them out of a release of
 over 10,000 cells). Their latch-up part (LU.c, LU.c1), which sign-off runs flat on one core, has
-never finished on this 6.9 mm2 die: it was stopped at its 180-minute time-out in runs 14, 17 and
-19, and alone on the machine it had not finished after 304 minutes (run 21). The pending list
+never finished on this 6.9 mm2 die: it was stopped at its 180-minute time-out in runs 14, 17,
+19 and 24, and alone on the machine it had not finished after 304 minutes (run 21). The pending list
 keeps a `tool:` row for it on each configuration. The project's own check `make drc-latchup`
 stands in: it runs the kit's two rules flat in tiles and found 0 markers on both outlines of run
 23 (`sized_eco3` in 45.3 minutes at four threads, `reduced_eco` in 36.9), and it fails on a drawn
-butted tie that runs past its rule, both inside one tile and across a tile line (`make drc-latchup-bad`). In earlier whole runs the main deck and four other extra parts found 0 markers on both
-outlines; the general front-end part finished with 0 markers in run 17 and had not finished
-after 304 minutes alone in run 21. The density rules are not checked.
+butted tie that runs past its rule, both inside one tile and across a tile line (`make drc-latchup-bad`). In every whole run, run 24 included, the main deck and four other extra parts found 0 markers on both
+outlines; the general front-end part finished with 0 markers in run 17, had not finished
+after 304 minutes alone in run 21, and reached the time-out on both outlines in run 24. The density rules are not checked.
 
 RTL freeze is declared at commit 7802fc6; release 1.1's RTL changes (the walk's SRAM enables and
 the candidate table's clock gates) each have the breakdown as their reason and a review row.
@@ -161,16 +168,15 @@ HOME) passed in about 10 minutes, beside no other run: bench 16 of 16, coverage 
 
 ### Open
 
-- **The whole sign-off runs of release 1.1 have not run** (run 23): after the flow, the own checks,
-  the clock ECO, the views and the release runs there was no room in the session for their 190
-  minutes. They are the next run,
-  `make signoff-both FLOW_VARIANT=sized NUM_CORES=8` at commit 2fcbdf9 on run 23's databases.
+- **The whole sign-off runs of release 1.1 are SIGNOFF OPEN** (run 24), each on its one item
+  `drc` `run`: the latch-up part, which no whole run has finished, and the general front-end part
+  of the extra rules had not finished at the time-out. Every other check of both passed.
 - `make signoff` with the clock ECO in its chain has not run in one piece from a clean checkout:
   run 23 ran the chain of 1a675d8 and then the clock ECO stage as committed in 2fcbdf9.
 - The latch-up part of the kit's extra DRC rules (LU.c, LU.c1) has not finished within sign-off's
   time-out on this die in any whole run (`tool:` rows in `signoff/pending`), so no whole run has
   passed. The own check `make drc-latchup` stands in for it. In run 19 the general front-end part
-  of the sized outline also reached the time-out.
+  of the sized outline also reached the time-out, and in run 24 that of both outlines.
 - The DRC alone on release 1.0's sized GDS (run 21, `runs/21_drc_alone.rst`): with no other
   sign-off run on the machine, the latch-up part and the general front-end part had not finished
   after 304 minutes, at 2.3 GB and 4.4 GB. A whole run that passes therefore does not fit one
