@@ -182,7 +182,7 @@ frame interval, list of eight   2,061, 6,250        2,061, 6,250
 
 The record check held each run's figures to ``runs/signoff.csv`` as recorded on ``sized_eco2``
 and ``reduced`` (within 2%, slacks within 2% of the period); the file was not recorded again on
-the new variants. ``make power-breakdown`` on each release run's folder gives
+the new variants in this run (run 24 recorded it from them). ``make power-breakdown`` on each release run's folder gives
 ``runs/23_power_breakdown.txt``: against ``sized_eco2``, the clock network rose from 9.26 to
 9.35 mW with the nine ``sg13g2_buf_16``, and every other group is unchanged. The first release
 run of the sized outline was stopped once the second had started; the first of the reduced
