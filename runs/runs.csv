@@ -24,3 +24,4 @@ run,date,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 22_power_flow,2026-12-22,5a60691,power changes to GDS (sized before the ECO rounds); own power estimate 42.5 mW against 70.0 for release 1.0 by the same method,,,,0,,661630,36703
 23_release,2026-12-23,1a675d8 (clock ECO and release runs at 2fcbdf9),make signoff of release 1.1 from a clean checkout to the views; clock ECO on both outlines (sized_eco3 and reduced_eco); release runs of both SIGNOFF PASS; whole runs not run,0.349 / 0.343,0.00,0.033,0,0 (main deck; own latch-up check 0),671484 / 673110,37302 / 37503
 24_whole,2026-12-23,8a86c28 (run 23's databases),"whole sign-off runs of release 1.1, both SIGNOFF OPEN: only the DRC's latch-up part at its time-out (tool: rows)",0.349 / 0.343,0.00,0.033,0,"0 (main deck and extra parts 1, 2, 3, 5; general front and latch-up parts unfinished)",671484 / 673110,37302 / 37503
+25_chain,2026-12-23,8a86c28,"make signoff in one piece from a clean checkout, through the clock ECO: every variant's DEF and GDS the same as run 23's; own checks, views and whole runs not reached",0.349 / 0.343,0.00,0.033,0,,671484 / 673110,37302 / 37503
