@@ -18,11 +18,12 @@ for dir in "$1" "$2"; do
 done
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
-for side in a b; do
-  dir=$1; [ $side = b ] && dir=$2
-  printf 'read_db %s\nwrite_def %s\n' "$dir/6_final.odb" "$work/$side.def" > "$work/$side.tcl"
-  openroad -no_init -threads 1 -exit "$work/$side.tcl" > "$work/$side.log" 2>&1 &
-done
+write_def() {
+  printf 'read_db %s\nwrite_def %s\n' "$1/6_final.odb" "$work/$2.def" > "$work/$2.tcl"
+  openroad -no_init -threads 1 -exit "$work/$2.tcl" > "$work/$2.log" 2>&1
+}
+write_def "$1" a &
+write_def "$2" b &
 wait
 failed=0
 for side in a b; do

@@ -156,7 +156,7 @@ the project's scripts on the same databases (`runs/23_release.rst`). Release 1.0
 | power | at most 59.9 mW (goal of release 1.1) | 42.09 mW, workload, typical corner | 42.24 mW |
 | router markers, antennas | 0 | 0, clean | 0, clean |
 | LVS | clean | 12 of 12 | 12 of 12 |
-| DRC | clean | main deck 0 markers (3 of 3); extra rules see Status; `make drc-latchup` 0 markers | main deck 0 markers; `make drc-latchup` 0 markers |
+| DRC | clean | main deck 0 markers (3 of 3); extra rules: open, latch-up and general front-end parts at the time-out in the whole run (run 24, 8a86c28), the other four 0 markers; `make drc-latchup` 0 markers | the same (run 24); `make drc-latchup` 0 markers |
 | gate-level bench, RTL match, equivalence | pass | 24 of 24, 6 of 6, 6 of 6 | the same; equiv against the sized netlist, scan included |
 | frozen against the sized database | logic, pin order, outline, pins but `sym_*` | | pass, 5 of 5: 0 changes in logic, pin order, outline and pins but the symbol pins |
 | scan | 4 chains in `clk`, 1 in `ring_clk` | 1,382 flops in each of chains 0 to 3 and 135 in chain 4 shift clean | the same |
@@ -175,16 +175,15 @@ HOME) passed in 707 seconds, beside run 25's flow: the model's tests, bench 16 o
 
 ### Open
 
-- **The whole sign-off runs of release 1.1 are SIGNOFF OPEN** (run 24), each on its one item
-  `drc` `run`: the latch-up part, which no whole run has finished, and the general front-end part
-  of the extra rules had not finished at the time-out. Every other check of both passed.
 - `make signoff` with the clock ECO in its chain has run in one piece from a clean checkout
   (run 25) through the clock ECO only, and rebuilt run 23's databases there; its own checks,
   views and whole runs were not reached in the session.
-- The latch-up part of the kit's extra DRC rules (LU.c, LU.c1) has not finished within sign-off's
-  time-out on this die in any whole run (`tool:` rows in `signoff/pending`), so no whole run has
-  passed. The own check `make drc-latchup` stands in for it. In run 19 the general front-end part
-  of the sized outline also reached the time-out, and in run 24 that of both outlines.
+- **The whole sign-off runs of release 1.1 are SIGNOFF OPEN** (run 24), each on its one item
+  `drc` `run`: the latch-up part of the kit's extra DRC rules (LU.c, LU.c1) has not finished
+  within sign-off's time-out on this die in any whole run (`tool:` rows in `signoff/pending`), so
+  no whole run has passed. Every other check of both passed. The own check `make drc-latchup`
+  stands in for it. In run 19 the general front-end part of the sized outline also reached the
+  time-out, and in run 24 that of both outlines.
 - The DRC alone on release 1.0's sized GDS (run 21, `runs/21_drc_alone.rst`): with no other
   sign-off run on the machine, the latch-up part and the general front-end part had not finished
   after 304 minutes, at 2.3 GB and 4.4 GB. A whole run that passes therefore does not fit one
