@@ -199,14 +199,17 @@ layout-png-routed:
 
 # sign-off: the sized outline (FLOW_VARIANT) from a clean start to GDS, two rounds of the timing
 # ECO (variants V_eco and V_eco2), the reduced outline by the outline ECO (reduced), the clock ECO
-# of flow/clock_split_eco.tcl on both (V_eco3 and reduced_eco), the project's own checks and the
-# views of both, then the whole sign-off runs of both outlines side by side
+# of flow/clock_split_eco.tcl on both (V_eco3 and reduced_eco), which is release 1.1, then release
+# 1.2's excess ECO on both (V_excess and reduced_excess), the project's own checks and the views of
+# all four, the release runs of release 1.1, and the whole sign-off runs of release 1.2's two
+# configurations side by side
 .PHONY: signoff signoff-run signoff-extract eco-round scan-shift ir-drop
 # a clean start for the variant that sign-off builds, its ECO rounds, the reduced outline and their
 # sign-off folders; every other variant under build/flow stays
 final_sized = $(FLOW_VARIANT)_eco3
 final_reduced = reduced_eco
-signoff_variants = $(FLOW_VARIANT) $(FLOW_VARIANT)_eco $(FLOW_VARIANT)_eco2 reduced $(final_sized) $(final_reduced)
+signoff_variants = $(FLOW_VARIANT) $(FLOW_VARIANT)_eco $(FLOW_VARIANT)_eco2 reduced $(final_sized) $(final_reduced) \
+	excess_synth $(FLOW_VARIANT)_excess reduced_excess
 .PHONY: clean-variant
 clean-variant:
 	rm -rf $(foreach v,$(signoff_variants),$(foreach d,results logs reports objects,$(flow_dir)/$(d)/ihp-sg13g2/lvd/$(v)) \
@@ -228,12 +231,18 @@ signoff: clean-variant
 	$(MAKE) outline-eco REDUCED_FROM=$(FLOW_VARIANT)_eco2
 	$(call stamp,clock-eco)
 	$(MAKE) -j2 clock-eco-both FLOW_VARIANT=$(FLOW_VARIANT)
+	$(call stamp,excess-eco)
+	$(MAKE) excess-eco FLOW_VARIANT=$(FLOW_VARIANT)
 	$(call stamp,own-checks)
 	$(MAKE) own-checks FLOW_VARIANT=$(FLOW_VARIANT)
+	$(MAKE) own-checks-excess FLOW_VARIANT=$(FLOW_VARIANT)
 	$(call stamp,handoff)
 	$(MAKE) handoff-both FLOW_VARIANT=$(FLOW_VARIANT)
+	$(MAKE) handoff-excess FLOW_VARIANT=$(FLOW_VARIANT)
+	$(call stamp,release-runs)
+	$(MAKE) release-both FLOW_VARIANT=$(FLOW_VARIANT)
 	$(call stamp,signoff-runs)
-	$(MAKE) -j2 --output-sync=target signoff-both FLOW_VARIANT=$(FLOW_VARIANT)
+	$(MAKE) -j2 --output-sync=target signoff-excess-both FLOW_VARIANT=$(FLOW_VARIANT)
 	$(call stamp,end)
 
 # the whole runs of both outlines side by side, half the threads each: each holds about 7 GB, and
@@ -284,7 +293,9 @@ handoff-both:
 	$(MAKE) -j2 handoff-check HANDOFF_VARIANT=$(final_reduced) HANDOFF_PARASITICS=build/signoff-extract-$(final_reduced)/parasitics
 
 signoff_out = build/signoff-$(FLOW_VARIANT)
-signoff_config = $(if $(filter reduced%,$(FLOW_VARIANT)),signoff/lvd_reduced.toml,signoff/lvd.toml)
+# release 1.2's ECO variants (FLOW_VARIANT sized_excess, reduced_excess) have configurations of their own
+signoff_outline_config = $(if $(filter reduced%,$(FLOW_VARIANT)),signoff/lvd_reduced,signoff/lvd)
+signoff_config = $(signoff_outline_config)$(if $(findstring _excess,$(FLOW_VARIANT)),_excess).toml
 signoff-run:
 	signoff run $(signoff_config) -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --record --out $(signoff_out)
 
@@ -384,3 +395,7 @@ redo-report:
 # the reduced outline as an ECO on the sized outline's routed database, and the hand-off views
 -include flow/outline_eco.mk
 -include flow/handoff.mk
+
+# release 1.2, the excess limit: a patch of release 1.1's RTL, model, bench and vectors (eco/),
+# applied to a copy, and the ECO on the routed databases of both outlines
+-include eco/excess.mk

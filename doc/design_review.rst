@@ -169,3 +169,99 @@ been done.
        after it (the nearest read in the bench runs comes 23 cycles later).
      - Bench runs, all twelve, compared with the ungated table at every read in a scratch run,
        and the four-state run.
+
+Release 1.2: the excess limit
+-----------------------------
+
+The excess limit was reviewed twice before its RTL was written, each time by reading only the
+requirements, the plan and the change: E1 to E5 against the plan's section on the change, and E6
+to E9 against the change with its RTL patch and the ECO's description. Rows E1 to E9 give the test
+or run of release 1.2 that covers each (``runs/26_excess.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The limit ends a list through the start decision, which drives the pop, and the pop feeds
+       every slot's clock-gate enable and next-entry select. Copying every changed register's
+       fan-in cone would copy all 32 insert compares and their selects, thousands of cells,
+       over the pop tree that the timing ECO sized, and unchanged cells could not stay locked.
+     - serious
+     - The database patch is the new registers' cones and one gate on the start decision. The
+       stack and its pop tree stay as routed, and equivalence with the patched copy proves the
+       result.
+     - Sign-off's ``equiv``, ``rtl`` and ``frozen`` (placement, only new cells) on both ECO
+       configurations. The run record gives cells added, moved and nets rerouted.
+   * - E2
+     - An unregistered compare (the score's OR under a select on the code, then the gate) adds
+       about 0.3 to 0.4 ns at the slow corner to the start decision, whose neighbouring path has
+       +0.349 ns, with the cells around it locked.
+     - serious
+     - The compare is registered (``excess_stop``). No insert or pop falls in the cycle before
+       a pop, so the flag is current at every pop.
+     - The patched RTL's assertion that the flag equals the compare at every check start, in
+       every bench run; setup at the slow corner on both ECO variants.
+   * - E3
+     - The ECO adds the field's two flops to the ring chain (135 to 137) and the core's copies
+       and the flag to the core chains, while the scan shift check reads its expected lengths
+       from the start variant's stitching log, so it fails on correct chains.
+     - serious
+     - The ECO walks every chain from its scan input after stitching and writes the lengths
+       into its own variant's log, in the stitching step's form.
+     - ``make scan-shift`` on ``sized_excess`` and ``reduced_excess``.
+   * - E4
+     - Bits 15:14 were read-only in release 1.1, and the released testbench writes ones there on
+       every update. Such a master selects code 3, and a frame whose first passing candidate has
+       an excess of 128 or more leaves with the pass flag low where release 1.1 passed it.
+     - serious
+     - The interface and integration notes state the field and that it must be written with
+       the wanted code from release 1.2. The patched testbench writes the code under test.
+     - Bench runs at each code, and run ``excess_ones``, which writes ones into bits 15:14 and
+       expects the limit of 128.
+   * - E5
+     - Freezing ``reduced_excess`` against ``sized_eco3`` fails the outline and the pins by
+       construction, since the notch edge and the symbol pins moved 690.24 um (D5).
+     - serious
+     - Each ECO variant is frozen against its own start, ``sized_eco3`` or ``reduced_eco``.
+     - ``frozen`` on both ECO configurations.
+   * - E6
+     - In release 1.1 ``ring_capture`` loads 0 into ``shift_register[15:14]``; in release 1.2 it
+       loads ``cfg_hold[15:14]``. That logic belongs to two existing flops, so an ECO of only
+       the new registers' cones reads the field back as 0 whatever was written.
+     - serious
+     - Each of the two flops gets an AND-OR gate in front of its data input, which adds
+       ``ring_capture`` and the held bit to the old function (0 under capture).
+     - ``equiv`` on both ECO configurations; run ``excess_ring`` reads each code back.
+   * - E7
+     - A new flop clocked from the nearest leaf can take a gated leaf. ``excess_stop`` beside slot
+       0 on slot 0's gated clock updates only when slot 0 is written: with code 1, inserts of 50,
+       40 and 10 into slot 0 leave the flag at 1 over a top entry of 10, and candidate 1 is never
+       walked. Equivalence and timing need not show it.
+     - serious
+     - A new flop takes only a leaf whose path to its clock port holds buffers and inverters
+       alone, and its reset from a register of the same reset in the same unit.
+     - Sign-off's ``gatesim`` (the patched testbench on each ECO netlist) and ``crossings``; the
+       ECO's log lists each flop's leaf.
+   * - E8
+     - If the gate sits only on the branch that drives the pop tree, a limit stop followed by a
+       failed check of candidate *k* - 1 never sets ``list_closed``: the frame never leaves and
+       ``sym_ready`` stays low.
+     - minor
+     - The gate is an OR of ``last_rank`` and ``excess_stop`` in place of ``last_rank``, whose
+       only function load in release 1.1's netlist is the start decision shared by the pop and
+       the list close. ``~(last_rank | stop) & ~empty`` is the RTL's ``more_walks``.
+     - ``equiv`` (``list_closed``), and the bench cases with a limit stop and no pass before it.
+   * - E9
+     - A release 1.1 master that wrote ones into bits 15:14 with a list of eight, whose only
+       passing candidate is rank 4 with an excess of 150, got rank 4 with the flag high and now
+       gets candidate 0 with the flag low. Nothing at the ports shows why.
+     - minor
+     - None in the design, since the codes are specified. The interface and integration notes
+       state it as a change that every master must follow (as E4).
+     - Run ``excess_ones``.

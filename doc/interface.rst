@@ -42,8 +42,8 @@ output.
 Symbol input
 ------------
 
-Each transfer carries one trellis step. The frame length *L* and the list size *N* that apply to
-a frame are those in force in the core when its first step is taken.
+Each transfer carries one trellis step. The frame length *L*, the list size *N* and the excess
+limit that apply to a frame are those in force in the core when its first step is taken.
 
 =========================================  ==================================================
 condition at the transfer                  outcome
@@ -80,8 +80,8 @@ control         action
 ring_capture    the shift register is loaded with the configuration registers and the latest
                 counter snapshot
 ring_shift      the shift register moves one place toward bit 0, and ``ring_in`` enters bit 63
-ring_update     the configuration registers are loaded from bits 13:0 of the shift register,
-                and the core is told to take them
+ring_update     the configuration registers are loaded from bits 15:0 of the shift register
+                (bits 13:0 in release 1.1), and the core is told to take them
 ==============  =============================================================================
 
 =======  ================  ======  =======  ====================================================
@@ -90,7 +90,9 @@ bits     field             access  default  function
 4:0      list_size         RW      7        list size *N* minus 1 (1 to 32 candidates)
 13:5     frame_length      RW      511      frame length *L* minus 1; reads back as written, and
                                                   the core takes *L* below 24 as 24
-15:14                      RO      0        reads 0
+15:14    excess_limit      RW      0        limit on the score of candidates 1 to *N* - 1: 0
+                                                  none, 1 to 3 a limit of 16 << code metric units
+                                                  (release 1.1: read-only, reads 0)
 31:16    frames            RO      0        frames emitted, counted at the last beat, wrapping
 47:32    passed_frames     RO      0        frames emitted with the pass flag set, wrapping
 63:48    candidates        RO      0        candidates whose CRC check has ended, wrapping
@@ -99,6 +101,30 @@ bits     field             access  default  function
 The counters are kept in the core, are cleared by a core reset and are not changed by a ring
 reset. A ring reset clears the ring's copy of the snapshot until the next snapshot arrives, and
 the copy reads zero while the core is in reset.
+
+Excess limit
+------------
+
+From release 1.2, ``excess_limit`` bounds how unlikely an emitted candidate may be. Candidate 0
+is always walked and checked. When the pop for candidate *k* >= 1 finds the best remaining
+entry's score at or above the frame's limit, the list ends as on an empty stack: candidate *k*
+is not walked, candidate *k* - 1's CRC check completes and emits it if it passes, and otherwise
+candidate 0 leaves with the pass flag low and rank 0. At code 0 the block behaves exactly as
+release 1.1, and ``m_axis_tuser``, the counters and the cycle counts are the same at every code.
+
+=====  ==============  ============================================================
+code   limit (units)   candidates walked after candidate 0
+=====  ==============  ============================================================
+0      none            up to *N* - 1, as in release 1.1
+1      32              those with a score below 32
+2      64              those with a score below 64
+3      128             those with a score below 128
+=====  ==============  ============================================================
+
+Release 1.1 documented bits 15:14 as read-only. From release 1.2 every ``ring_update`` must write
+them with the wanted code: a master that writes ones there, as was allowed before, selects code 3,
+and a frame whose first passing candidate has a score of 128 or more then leaves with the pass
+flag low where release 1.1 passed it.
 
 Requests that meet
 ------------------
@@ -134,7 +160,7 @@ core alone          aborts the frame in progress, empties both symbol banks and 
                     clears the counters; the ring keeps its registers; after it, the core takes
                     the ring's configuration once and then raises ``sym_ready``
 ring alone          the configuration returns to its defaults and the shift register to the
-                    value that a capture would then load (defaults in bits 13:0, zero above);
+                    value that a capture would then load (defaults in bits 15:0, zero above);
                     the core keeps the configuration it last took and goes on decoding
 both                both sides start from their defaults
 ==================  ===========================================================================

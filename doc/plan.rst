@@ -92,6 +92,22 @@ after the last place is lost, which is the new entry when its score is the highe
 the highest. A pop removes the first entry. The stack is emptied at the start of each frame's
 search. When a pop finds the stack empty, the list ends.
 
+**Excess limit.** From release 1.2 a frame can carry a limit on the score of the candidates that
+are walked after candidate 0, set by the ring field ``excess_limit``. Code 0 sets no limit and
+gives exactly release 1.1's search. Codes 1, 2 and 3 set limits of 32, 64 and 128 metric units
+(16 << code). When the pop for candidate *k* >= 1 finds the first entry's score at or above the
+limit, the list ends exactly as when a pop finds the stack empty. The stack is sorted and a walk
+inserts only scores at or above its own excess, so the limit cuts the ordered list exactly at the
+first candidate that reaches it, and the order of the candidates before it stays exact. Each
+candidate checked by CRC-16 adds about 2^-16 to the chance of accepting a wrong frame, and a
+candidate far behind the maximum-likelihood path is more often a false pass than the sent frame,
+so the frame processor bounds the list by likelihood as well as by length.
+
+The compare of the first entry with the limit is a registered flag (``excess_stop``), because the
+start decision that drives the pop is on the block's worst path. The flag is current at every pop,
+since no insert or pop falls in the cycle before one, and an assertion holds it equal to the
+compare at every check start. The stop joins the start decision through one gate.
+
 **Exactness.** An entry that is lost has ``STACK_DEPTH`` entries ahead of it, and only a pop
 removes an entry. A list of *N* candidates pops *N* - 1 times, so with ``STACK_DEPTH`` 32 and a
 list of at most 32 a lost entry never reaches the top, and the candidates emerge in exact
@@ -116,8 +132,9 @@ when the register is zero after the CRC read back of steps 1 to *L* - 6.
 The list size *N* is 1 to 32. Candidates are walked in rank order 0 to *N* - 1. The CRC read
 back of candidate *k* runs while candidate *k* + 1 is walked. When candidate *k* passes, the walk
 of candidate *k* + 1 is aborted and candidate *k* is emitted with the pass flag set. When
-candidate *N* - 1 fails, or the list ends on an empty stack, candidate 0 is emitted with the pass
-flag low.
+candidate *N* - 1 fails, or the list ends on an empty stack or at the excess limit, candidate 0
+is emitted with the pass flag low. A list that ends early still completes the CRC check of the
+candidate before the stop, and emits it if it passes. Candidate 0 is always walked and checked.
 
 Output
 ------
@@ -132,8 +149,8 @@ Frame handling
 --------------
 
 A frame is loaded into one of two symbol banks. A beat with ``sym_first`` asserted starts a
-frame at step 1 and latches the frame length *L* and the list size *N* from the configuration
-then in force, and these stay with the frame through the search and the output. The next
+frame at step 1 and latches the frame length *L*, the list size *N* and the excess limit from the
+configuration then in force, and these stay with the frame through the search and the output. The next
 *L* - 1 beats complete it. A beat with ``sym_first`` asserted while a frame is being loaded
 discards the partial frame and starts again at step 1. Beats without ``sym_first`` while no
 frame is being loaded are accepted and discarded, which realigns the block with its source after
@@ -158,8 +175,9 @@ forward          the ACS array steps through the bank, one step per cycle, and e
                  writes the previous step's metrics as one row to all eight metric SRAMs
 walk             candidate *k* walks while candidate *k* - 1 is read back for CRC; the walk
                  never runs more than one candidate ahead of the CRC
-decision         a pass, the last rank's failure or an empty stack ends the search; a running
-                 walk is aborted, and the bank and the metric store are released
+decision         a pass, the last rank's failure, an empty stack or the excess limit ends the
+                 search; a running walk is aborted, and the bank and the metric store are
+                 released
 output           the emitted candidate is read back a second time and leaves as bytes; the
                  next frame's forward pass may run meanwhile, its first walk waits
 ===============  ==========================================================================
@@ -229,14 +247,14 @@ sign-off bar                     62,000    twice the estimate
 Configuration and counters
 --------------------------
 
-The register ring (``ring_clk``) holds the list size and the frame length, and a snapshot of
-three core counters. The core takes a new configuration through a toggle handshake and applies
+The register ring (``ring_clk``) holds the list size, the frame length and, from release 1.2, the
+excess limit, and a snapshot of three core counters. The core takes a new configuration through a toggle handshake and applies
 it from the next frame start. It sends the counters to the ring as a snapshot, refreshed
 continuously, so ``ring_capture`` loads the latest complete snapshot at once. The registers and
 the timing of both transfers are in :doc:`interface`.
 
-**Configuration transfer.** ``ring_update`` loads the ring's held configuration and inverts the
-update toggle. The core synchronizes the toggle through two flip-flops and, on a change, loads
+**Configuration transfer.** ``ring_update`` loads the ring's held configuration (14 bits in
+release 1.1, 16 from release 1.2) and inverts the update toggle. The core synchronizes the toggle through two flip-flops and, on a change, loads
 the held configuration, which is stable by then. While the ring is in reset, and for three
 ``clk`` cycles after its synchronized reset ends, the core copies the synchronized toggle into
 its reference without loading, so a ring reset never changes the core's configuration. The
@@ -316,3 +334,29 @@ has reached the macro. Each two-port wrapper asserts that no cycle reads and wri
 BIST pins are tied inactive and ``A_DLY`` and ``B_DLY`` are tied high. The slow-corner clock to
 output is 6.42 to 6.70 ns for the single-port macros and up to 6.86 ns for the two-port ones, so
 read data is captured by a register within about 100 um of the pins.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the excess limit to release 1.1 and changes nothing else. It is made as an ECO
+on release 1.1's routed databases of both outlines, so release 1.1 stays buildable from the same
+sources. The RTL, the model, the testbench and the vectors of release 1.2 are the patch
+``eco/excess.patch`` applied to a copy (``make excess-copy``).
+
+=======================  =======================================  ==============================
+item                     release 1.1                              release 1.2
+=======================  =======================================  ==============================
+ring bits 15:14          read-only, read 0                        ``excess_limit``, read-write,
+                                                                  default 0
+held configuration       14 bits                                  16 bits, same toggle transfer
+list end                 last rank, pass or empty stack           also the excess limit
+new registers            none                                     ``cfg_hold[15:14]``,
+                                                                  ``cfg_excess_limit``,
+                                                                  ``bank_excess_limit`` (two
+                                                                  banks), ``frame_excess_limit``,
+                                                                  ``excess_stop``: 11 flops
+cycle counts at code 0   2,061 and 6,250                          unchanged
+=======================  =======================================  ==============================
+
+A master written for release 1.1 that sets bits 15:14 to ones now selects code 3, a limit of 128
+(see :doc:`interface`).

@@ -107,6 +107,8 @@ handoff-check: handoff
 
 # the committed copies of the abstract, the Liberty views and the pin table, which sign-off holds to
 # a rebuild
+# release 1.2's ECO variants keep their views apart: views/sized_excess, views/reduced_excess
+handoff_views = $(handoff_outline)$(if $(findstring _excess,$(HANDOFF_VARIANT)),_excess)
 handoff-commit: handoff
-	mkdir -p views/$(handoff_outline)
-	cp $(handoff_committed) views/$(handoff_outline)/
+	mkdir -p views/$(handoff_views)
+	cp $(handoff_committed) views/$(handoff_views)/

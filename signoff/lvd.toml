@@ -1,4 +1,5 @@
 include = ["signoff/lvd.limits.toml", "signoff/lvd_common.toml"]
+design = "design.json"
 
 # The kit's extra DRC rules run flat and on one core a part; on this 6.9 mm2 die the latch-up part
 # and the general front-end part have not finished within 180 minutes (runs 14 and 15). The whole
@@ -37,3 +38,8 @@ built = "build/handoff/$variant/*.lef"
 [[rebuilt]]
 committed = "views/sized/*.csv"
 built = "build/handoff/$variant/*.csv"
+
+# the candidate store's collision hold, whose loss only the wrapper's assertion shows
+[[fault]]
+patch = "tests/faults/cand_no_hold.patch"
+fails = "bench"

@@ -1,5 +1,3 @@
-design = "design.json"
-
 # scan_en and scan_mode are free in the flow; each mode holds them
 [[mode]]
 name = "func"
@@ -91,11 +89,6 @@ reason = "the clk snapshot request toggle and the core's reset state into ring_c
 scheme = "qualified"
 from = ["u_ring.cfg_hold", "u_ring.snapshot_hold"]
 reason = "the configuration is loaded into clk on the synchronized update toggle, and the counter snapshot into ring_clk on the synchronized request toggle, while the other side holds them"
-
-# the candidate store's collision hold, whose loss only the wrapper's assertion shows
-[[fault]]
-patch = "tests/faults/cand_no_hold.patch"
-fails = "bench"
 
 # release 1.1: at least 15% below release 1.0's 70.45 mW on the workload, on both outlines
 [[goal]]

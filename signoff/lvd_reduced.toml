@@ -1,4 +1,5 @@
 include = ["signoff/lvd_reduced.limits.toml", "signoff/lvd_common.toml"]
+design = "design.json"
 
 # The reduced outline is an ECO on the sized outline's signed-off database (make outline-eco): the
 # notch's east edge moves 690.24 um east and the symbol pins move with it. The clock ECO
@@ -41,3 +42,8 @@ built = "build/handoff/$variant/*.lef"
 [[rebuilt]]
 committed = "views/reduced/*.csv"
 built = "build/handoff/$variant/*.csv"
+
+# the candidate store's collision hold, whose loss only the wrapper's assertion shows
+[[fault]]
+patch = "tests/faults/cand_no_hold.patch"
+fails = "bench"
