@@ -144,7 +144,7 @@ power-breakdown: duty
 		> build/power/bad.log 2>&1
 	grep -q "has no unit" build/power/bad.log
 
-test: model-test bench fourstate drc-latchup-bad
+test: model-test bench fourstate drc-latchup-bad test-excess
 
 # what CI runs on every landing
 ci: test ci-place

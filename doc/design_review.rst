@@ -173,10 +173,11 @@ been done.
 Release 1.2: the excess limit
 -----------------------------
 
-The excess limit was reviewed twice before its RTL was written, each time by reading only the
-requirements, the plan and the change: E1 to E5 against the plan's section on the change, and E6
-to E9 against the change with its RTL patch and the ECO's description. Rows E1 to E9 give the test
-or run of release 1.2 that covers each (``runs/26_excess.rst``).
+The excess limit was reviewed twice, each time by reading only the requirements, the plan and
+the change: E1 to E5 against the plan's section on the change, before any RTL, and E6 to E9
+against the change with its first RTL patch and the ECO's description, before the ECO script and
+the testbench were written. E10 was found later, by reasoning while the vectors were written.
+Each row gives the test or run of release 1.2 that covers it (``runs/26_excess.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -263,5 +264,16 @@ or run of release 1.2 that covers each (``runs/26_excess.rst``).
        gets candidate 0 with the flag low. Nothing at the ports shows why.
      - minor
      - None in the design, since the codes are specified. The interface and integration notes
-       state it as a change that every master must follow (as E4).
+       state it as a change that every master must follow (as E4). E10 later showed that no
+       candidate of a list of 32 reaches 128, so this case cannot arise in this design.
      - Run ``excess_ones``.
+   * - E10
+     - No candidate of a list of 32 has an excess above 70: every frame has at least 18 paths one
+       input bit away from the best (10 code bits, at most 7 units each). Code 3's limit of 128
+       therefore never ends a list, and code 3 decodes exactly as code 0.
+     - minor
+     - None in the design, since the codes are specified. The verification note states it, and
+       code 3 stays the code that a master writing ones selects (E4, E9), so such a master sees
+       release 1.1's decoding.
+     - Run ``excess_limits`` walks a candidate of 64 at code 3; the model's test that no
+       candidate of a list of 32 exceeds 70.

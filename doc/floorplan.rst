@@ -205,3 +205,47 @@ A flop whose output drives only the data input of another flop of the same clock
 that flop in its chain, so a synchronizer's first stage feeds only its second stage and no chain
 ends on it. The remaining order is a serpentine over 100 um bands of the placement, cut into
 chains of equal length.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2's excess limit is drawn into the routed databases of both outlines (``sized_eco3``
+and ``reduced_eco``) by ``flow/excess_eco.tcl``. No start cell is moved, removed or resized: the
+start's cells are locked during legalization, and the ECO's new cells take free sites next to the
+cells that they connect. The patch is 47 cells.
+
+=======================================  =====  ==============================================
+group                                    cells  content
+=======================================  =====  ==============================================
+ring field (``ring_clk``)                8      two flops of ``cfg_hold[15:14]``, their update
+                                                decode and selects, and two AND-OR gates that
+                                                add the field to the capture of
+                                                ``shift_register[15:14]``
+core copy (``clk``)                      7      ``cfg_excess_limit``, its load decode and
+                                                selects
+bank copies                              15     four flops, each with its select and tie cell
+                                                (no reset, as the list size's), and the frame
+                                                start decode
+frame copy                               8      ``frame_excess_limit``, the forward pass's start
+                                                decode and the bank select
+compare and flag                         8      ``excess_stop`` and its compare of stack bits
+                                                31:25 with the code
+start decision                           1      the OR of ``last_rank`` and ``excess_stop``
+=======================================  =====  ==============================================
+
+The patch loads 34 existing nets: 20 register outputs (among them stack bits 31:25 of slot 0), five
+input ports, five scan enable nets and four reset nets of neighbouring flops, besides the clock
+leaves. A net pushed over Liberty's fanout of 8 or its slew or capacitance limits gets one repair
+buffer, and repair is held to the nets that the ECO made or loaded, so at most 34 buffers are
+added: the goal on ``cells_added`` is 47 + 34 = 81. The goals on ``cells_moved``,
+``cells_removed`` and ``cells_resized`` are 0. Every net with a pin on a new cell is routed again,
+about 105, and the detailed router also rips up and reroutes neighbours while it clears the
+violations of its first passes. The goal on ``nets_rerouted`` is 1% of the block's 37,400 nets,
+374, which keeps the change local to the new cells.
+
+Each new flop is clocked from the nearest leaf of its clock's ungated tree (a net whose path to
+the clock port holds only buffers and inverters) that drives fewer than 8 loads, and takes its
+reset and scan enable from a flop of the same reset in the same unit. It follows the nearest flop
+of its clock in the chains, which is never the first stage of a synchronizer nor a chain's last
+flop, and the ECO writes the new chain lengths into its variant's stitching log for the scan
+shift check.

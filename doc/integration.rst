@@ -63,6 +63,26 @@ The two outlines are the same to the chip in the following respects:
 The reduced outline's TopMetal1 straps over the strip stop at the notch's top, as those over the
 west arm do. Its utilization and timing are given in section "Figures".
 
+Release 1.2
+-----------
+
+Release 1.2 adds the excess limit (ring bits 15:14, ``excess_limit``) as an ECO on release
+1.1's routed databases of both outlines, variants ``sized_excess`` and ``reduced_excess``. The
+outline, the pins and their order, the memories and the place of every release 1.1 cell are
+unchanged, so the abstracts equal release 1.1's but for their first comment line, and the chip's floorplan needs no change. The
+views of release 1.2 are in ``views/sized_excess/`` and ``views/reduced_excess/``, built by ``make
+handoff HANDOFF_VARIANT=sized_excess`` and ``reduced_excess``. Release 1.1's views stay in
+``views/sized/`` and ``views/reduced/``.
+
+The chip's ring master must write bits 15:14 with the wanted code on every ``ring_update``.
+Release 1.1 documented them as read-only, and a master that writes ones there selects code 3, a
+limit of 128 metric units, under release 1.2. In this design no listed candidate reaches 128, so
+such a master sees release 1.1's decoding, but reads 3 back. Code 0 gives release 1.1's behaviour
+exactly. The field's codes and its effect are given in :doc:`interface`, section "Excess limit".
+
+The ECO adds 11 flops to the scan chains, nine to chain 2 (1,382 to 1,391 flops) and two to chain
+4 (135 to 137), on both outlines.
+
 Pins
 ----
 

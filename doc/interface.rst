@@ -123,8 +123,9 @@ code   limit (units)   candidates walked after candidate 0
 
 Release 1.1 documented bits 15:14 as read-only. From release 1.2 every ``ring_update`` must write
 them with the wanted code: a master that writes ones there, as was allowed before, selects code 3,
-and a frame whose first passing candidate has a score of 128 or more then leaves with the pass
-flag low where release 1.1 passed it.
+a limit of 128, and reads 3 back. No candidate of a list of at most 32 has a score above 70 (every
+frame has at least 18 paths one input bit from the best, each 10 code bits of at most 7 units), so
+code 3 never ends a list in this design and decodes as code 0.
 
 Requests that meet
 ------------------

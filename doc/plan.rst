@@ -359,4 +359,5 @@ cycle counts at code 0   2,061 and 6,250                          unchanged
 =======================  =======================================  ==============================
 
 A master written for release 1.1 that sets bits 15:14 to ones now selects code 3, a limit of 128
-(see :doc:`interface`).
+(see :doc:`interface`). No candidate of a list of at most 32 has a score above 70, so code 3 never
+ends a list and decodes as code 0.

@@ -84,3 +84,9 @@ release-both:
 bench-excess: excess-copy
 	signoff run signoff/lvd_excess.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff-bench-excess
 test-excess: bench-excess fourstate-excess
+
+# worst paths through the ECO's cells, for the run record: make excess-paths FLOW_VARIANT=sized_excess
+.PHONY: excess-paths
+excess-paths:
+	set -o pipefail; export LVD_PATHS_SPEF=$(CURDIR)/build/signoff-extract-$(FLOW_VARIANT)/parasitics; \
+		$(orfs_tcl) $(CURDIR)/flow/excess_paths.tcl 2>&1 | tee $(reports)/excess_paths.rpt
