@@ -84,6 +84,7 @@ release-both:
 bench-excess: excess-copy
 	signoff run signoff/lvd_excess.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff-bench-excess
 test-excess: bench-excess fourstate-excess
+	python3 -m pytest -q -p no:cacheprovider $(excess)/tests/test_model.py
 
 # worst paths through the ECO's cells, for the run record: make excess-paths FLOW_VARIANT=sized_excess
 .PHONY: excess-paths
