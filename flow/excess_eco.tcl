@@ -39,8 +39,17 @@ proc pin_net {inst pin} {
   return $net
 }
 
+# an input port's net behind its input buffer: sign-off wants a buffer between every port and
+# its logic
 proc port_net {name} {
-  return [[[ord::get_db_block] findBTerm $name] getNet]
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$load getMaster] getName]]} {
+      return [pin_net $load X]
+    }
+  }
+  utl::error FLW 918 "excess_eco: port $name drives no buffer"
 }
 
 # a source is a net object, or the name of a net of this ECO, made on first use
@@ -446,9 +455,32 @@ proc report_excess {} {
   report_worst_slack -min
 }
 report_excess
+# Repair stays on the nets that the ECO made or loaded: release 1.1's reduced outline has flops
+# above Liberty's fanout of 8 (the metric banks' mouth registers), which its sign-off accepts, and
+# buffering them would change logic that the ECO does not touch.
 set_dont_use $::env(DONT_USE_CELLS)
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set touched 0
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $added [$iterm getInst]] >= 0} {
+      set touched 1
+      break
+    }
+  }
+  if {!$touched} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+foreach net $held {
+  $net setDoNotTouch 0
+}
 # release 1.1 left no miss, so a repair here serves the new logic; its margins stay at zero, so that
 # paths that release 1.1 closed with less than the timing ECO's margins are left alone
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
