@@ -69,9 +69,10 @@ Release 1.2
 Release 1.2 adds the excess limit (ring bits 15:14, ``excess_limit``) as an ECO on release
 1.1's routed databases of both outlines, variants ``sized_excess`` and ``reduced_excess``. The
 outline, the pins and their order, the memories and the place of every release 1.1 cell are
-unchanged, so the abstracts equal release 1.1's but for their first comment line, and the chip's floorplan needs no change. The
-views of release 1.2 are in ``views/sized_excess/`` and ``views/reduced_excess/``, built by ``make
-handoff HANDOFF_VARIANT=sized_excess`` and ``reduced_excess``. Release 1.1's views stay in
+unchanged, so the abstracts and pin tables equal release 1.1's but for the abstract's first
+comment line, and the chip's floorplan needs no change. The views of release 1.2 are in
+``views/sized_excess/`` and ``views/reduced_excess/``, built by ``make handoff
+HANDOFF_VARIANT=sized_excess`` and ``reduced_excess``. Release 1.1's views stay in
 ``views/sized/`` and ``views/reduced/``.
 
 The chip's ring master must write bits 15:14 with the wanted code on every ``ring_update``.
