@@ -13,9 +13,40 @@ The picture is the routed design of release 1.1 in the outline sized at RTL free
 (memories grey, standard cells green, the notch pink, Metal5 straps and wires gold, TopMetal1
 straps red, pins blue). `doc/layout_reduced.png` shows the reduced outline (`reduced_eco`), which
 gives the chip a strip along the notch's east edge. Both pictures are of run 23's databases
-(`runs/23_release.rst`).
+(`runs/23_release.rst`). Release 1.2 adds 54 cells to each, which do not show at this scale
+(`runs/26_sized_excess.png`, `runs/26_reduced_excess.png`).
 
 ## Status
+
+**Release 1.2 (the excess limit) is built and not signed off.** Ring bits 15:14 become the
+read-write field `excess_limit`, and a list ends when the pop for candidate *k* >= 1 meets a score
+at or above 32, 64 or 128 metric units (codes 1 to 3; code 0 is release 1.1). It is made as an ECO
+on release 1.1's routed databases of both outlines (`flow/excess_eco.tcl`, `make excess-eco`):
+the new registers' cones and one gate on the start decision, 54 cells on each outline, no cell of
+release 1.1 moved. Its RTL, model, testbench and vectors are the patch `eco/excess.patch`, and
+release 1.1's files stay as they were. Run 26 (`runs/26_excess.rst`) made variants
+`sized_excess` and `reduced_excess` from run 25's `sized_eco3` and `reduced_eco` and ran their
+release runs at commit a0fd4a5: `SIGNOFF FAIL lvd_excess (not signed off): 32 passed; failed: mutants` and
+`SIGNOFF FAIL lvd_reduced_excess (not signed off): 32 passed; failed: mutants`. The one failed item of each is sign-off's
+mutants bar, 25 of 30 caught against 26, whose five survivors are equivalent (one new, four of
+release 1.1) and were left undecided by sign-off's proof (`tool:` rows in `signoff/pending`). No
+whole run of the two ECO configurations ran to its end in the session. Release 1.1's release runs
+on run 25's databases ended `SIGNOFF PASS lvd: 32 passed` and `SIGNOFF PASS lvd_reduced: 33
+passed`: the databases that `make signoff` built from a clean checkout of release 1.1's flow pass
+release 1.1's release runs.
+
+| figure (sign-off's release runs, run 26) | limit | `sized_excess` | `reduced_excess` |
+|---|---|---|---|
+| setup slack, slow corner | >= 0 | +0.339 ns (release 1.1: +0.349) | +0.339 ns (+0.343) |
+| hold slack, fast corner | >= 0 | +0.033 ns | +0.049 ns |
+| power, workload, typical corner | at most 59.9 mW | 42.16 mW | 42.30 mW |
+| frame interval, list of eight, code 0 | 3,200 and 18,000 cycles | 2,061 and 6,250 | 2,061 and 6,250 |
+| ECO: cells added, moved, nets routed again | 81, 0, 374 (goals) | 54, 0, 303 | 54, 0, 287 |
+| scan chains 0 to 4 | | 1,382, 1,382, 1,391, 1,382, 137 | the same |
+| IR drop, LVS, DRC (main deck), antennas | 3%, clean | pass | pass |
+| equiv, rtl, gatesim, bench | pass | 6, 6, 24 and 16 of each | the same |
+| mutants | 26 of 30, 14 of 20 | 25 of 30 (tool: row), 15 of 20 | the same |
+| own checks: floorplan, scan shift, four-state, abstract, pins, latch-up | pass, 0 markers | pass, latch-up 0 markers | pass, latch-up 0 markers |
 
 **Release 1.1 is commit 2fcbdf9.** At that commit, with the databases of run 23,
 `signoff run signoff/lvd.toml --release` on the sized outline ends `SIGNOFF PASS lvd: 32 passed; not applicable: frozen, levels`, and
@@ -169,11 +200,35 @@ The utilization targets fixed the outlines at RTL freeze; release 1.1 keeps both
 utilization fell with the cells' area (671,484 um2 against 721,291; `scripts/check_floorplan.py`). The worst setup path,
 +0.349 ns, runs from the walk's stack entry register into a stack slot's clock gate enable
 (`u_walk.stack_entry[31]` to `u_stack.g_slot[19].u_gate`), as in release 1.0. The reduced
-outline's ECO cost 0.006 ns of it. CI (`.ci/run` from a clean clone of abd62e7 with an empty
-HOME) passed in 707 seconds, beside run 25's flow: the model's tests, bench 16 of 16, coverage 3 of 3, mutants
-2 of 2, the four-state and latch-up bad cases, and the placement's checks.
+outline's ECO cost 0.006 ns of it. CI (`.ci/run` from a clean clone of a0fd4a5 with an empty
+HOME) passed in 921 seconds, beside run 26's sign-off runs: the model's tests, bench 16 of 16,
+coverage 3 of 3, mutants 2 of 2, the four-state and latch-up bad cases, release 1.2's patched copy
+(its model's 29 tests, bench 16 of 16, coverage 3 of 3, mutants open on the `tool:` row, four-state
+run), and the placement's checks.
 
 ### Open
+
+- **Release 1.2 is not signed off.** Its release runs (run 26) are open on sign-off's mutants bar
+  alone: 25 of 30 of the default draw caught against 26, the five survivors equivalent by the
+  arguments in the verification notes, one of them (19, `excess_stop` not reset) proved equivalent
+  by sign-off itself in a review draw of the same RTL. The bar cannot be met by a test, and the
+  RTL may not change to remove a mutant; the `tool:` rows of both ECO configurations hold it.
+- The whole runs of release 1.2's configurations have not run, so no `tool:` row for their DRC's
+  latch-up part was added; `make drc-latchup` stands in on both ECO variants (run 26).
+  `make signoff` chains the excess ECO after the clock ECO but has not run in one piece with it:
+  run 26 ran its steps by hand on run 25's databases.
+- Release 1.2's function: code 3 (a limit of 128) never ends a list, since no candidate of a list
+  of 32 has a score above 70 (design review E10); the empty-stack end of a list is reached by no
+  frame with *L* of 24 or more, so coverage does not reach it; no mutant of any draw landed on the
+  load of `cfg_hold[15:14]` or on the capture of bits 15:14, which the bench reads back directly;
+  the window of an update that meets a frame's first step, in which the frame may take either
+  code, is not tested; the bench's vector folder is tied to `build/excess`.
+- `signoff/lvd_reduced_excess.toml` freezes against `reduced_eco` without the outline ECO's
+  symbol-pin exception: against that start the symbol pins do not move, and sign-off fails an
+  exception that matches no change.
+- The excess ECO repairs its own nets only, but its repair buffers (7 on each outline) serve scan
+  enable and reset nets that the new flops joined; the new flops' clocks were chosen by distance
+  and load count, not by skew.
 
 - `make signoff` with the clock ECO in its chain has run in one piece from a clean checkout
   (run 25) through the clock ECO only, and rebuilt run 23's databases there; its own checks,
@@ -203,8 +258,8 @@ HOME) passed in 707 seconds, beside run 25's flow: the model's tests, bench 16 o
   argument in the verification notes, section "Mutant survivors" (among them bit 9 of the walk's
   excess count, which no input reaches, and the candidate store's held address, whose argument
   rests on an assertion that the bench holds and that was not proved); the bench's register check
-  lets a frame length below 24 read back as 24; the empty-stack end of a list is reached by no
-  vector; the scan shift bench checks shifting only, with zero-delay cells; the ECOs' step that
+  lets a frame length below 24 read back as 24 (release 1.2's patched bench checks it); the
+  empty-stack end of a list is reached by no vector; the scan shift bench checks shifting only, with zero-delay cells; the ECOs' step that
   puts a delay cell at each hold endpoint that repair_timing leaves found none in runs 14 to 23
   and was exercised only in a trial session on run 13's database; the latch-up check's bad case
   across a tile line (added after run 23) was built on a layout of two tiles, read from KLayout's
@@ -219,7 +274,10 @@ HOME) passed in 707 seconds, beside run 25's flow: the model's tests, bench 16 o
   both `flow/eco_finish.tcl` (moved from `flow/eco.tcl` unchanged) and `flow/outline_eco.tcl`
   (the base ECO is kept as the frozen design ran it);
   the notch blockage is found by the same loop in `flow/macros.tcl`, `flow/pins.tcl` and
-  `flow/abstract.tcl`; the notch rounding is written in Tcl and in Python.
+  `flow/abstract.tcl`; the notch rounding is written in Tcl and in Python; the excess ECO's
+  search for the nearest leaf and for the nearest chain flop is written twice in
+  `flow/excess_eco.tcl`, and its sign-off targets in `eco/excess.mk` repeat those of the
+  Makefile for release 1.1's variants.
 
 ## Hand-off
 
@@ -234,6 +292,7 @@ pin tables are committed under `views/sized/` and `views/reduced/`, and each con
 
 | folder | contents |
 |---|---|
+| `eco/` | release 1.2's change as a patch of the RTL, model, testbench, vectors and `design.json` (`excess.patch`, applied to `build/excess` by `make excess-copy`), and its make targets (`excess.mk`) |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the floorplan (`floorplan.rst`), the integration note (`integration.rst`), the design review (`design_review.rst`) and the testbench with its mutant survivors (`verification.rst`) |
 | `rtl/` | SystemVerilog, one module per file, with the SRAMs, clock gates and synchronizers behind wrappers |
 | `model/` | the Python reference model and the generator of the bench's vectors |
@@ -242,8 +301,8 @@ pin tables are committed under `views/sized/` and `views/reduced/`, and each con
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configuration, the outlines, hook scripts, the timing ECO, the outline ECO (`outline_eco.tcl`), the abstract and the hand-off views (`handoff.mk`, `timing_view.tcl`, `integration_sdc.tcl`) |
 | `scripts/` | the floorplan check, the flow-log check, the four-state and scan shift simulations, the IR drop check, the latch-up DRC check and its bad case, the duty probe's build, the power breakdown and estimate, the abstract's cut and check, the pin comparison of the two outlines, the pin table, the layout picture, and the comparison of two builds of a variant |
-| `signoff/` | the sign-off configurations (`lvd.toml`, `lvd_reduced.toml`, shared settings in `lvd_common.toml`, DRC alone with longer time-outs in `lvd_drc.toml`), the locked limits and the pending list |
-| `views/` | the committed hand-off views of both outlines, written by `make handoff-commit` |
+| `signoff/` | the sign-off configurations (`lvd.toml`, `lvd_reduced.toml`; release 1.2's `lvd_excess.toml` and `lvd_reduced_excess.toml`; shared settings in `lvd_common.toml`, DRC alone with longer time-outs in `lvd_drc.toml`), the locked limits and the pending list |
+| `views/` | the committed hand-off views of both outlines, written by `make handoff-commit`: release 1.1's in `sized/` and `reduced/`, release 1.2's in `sized_excess/` and `reduced_excess/` |
 | `runs/` | the table of flow runs (`runs.csv`), a record of each run that decided something, excerpts of sign-off logs, and `signoff.csv`, which `signoff run --record` writes |
 
 ## Tools
@@ -256,10 +315,12 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and GNU make.
 
 | command | what it does |
 |---|---|
-| `make test` | the model's tests, `signoff run signoff/lvd.toml --only lock,design,bench,coverage,mutants`, the four-state simulation and its bad case, and the latch-up check's bad cases |
+| `make test` | the model's tests, `signoff run signoff/lvd.toml --only lock,design,bench,coverage,mutants`, the four-state simulation and its bad case, and the latch-up check's bad cases; then the same for release 1.2's patched copy (`make test-excess`: its model's tests, `signoff run signoff/lvd_excess.toml --only lock,design,bench,coverage,mutants` and its four-state run) |
 | `make place` | the flow through placement, under `build/flow` |
 | `make ci` | what CI runs: `make test`, the flow through placement from a clean start, its log and floorplan checks, and `signoff run --early` on the placed database |
-| `make signoff` | both outlines from a clean start of their variants: the sized outline to GDS, two timing ECO rounds against sign-off's extraction, the outline ECO, the clock ECO on both outlines, the project's own checks, the views, and the whole sign-off runs of both outlines side by side (hours; outside CI) |
+| `make signoff` | both outlines from a clean start of their variants: the sized outline to GDS, two timing ECO rounds against sign-off's extraction, the outline ECO, the clock ECO on both outlines (release 1.1), the excess ECO on both (release 1.2), the project's own checks and the views of all four, release 1.1's release runs, and the whole sign-off runs of release 1.2's two configurations side by side (hours; outside CI) |
+| `make excess-eco` | release 1.2: the patched copy's synthesis, then `flow/excess_eco.tcl` on `sized_eco3` and `reduced_eco` (variants `sized_excess` and `reduced_excess`) |
+| `make excess-paths` | the worst paths through the excess ECO's cells of a routed variant, with sign-off's extraction |
 | `make signoff-run` | `signoff run --record` on a built variant (`signoff/lvd_reduced.toml` for `reduced_eco`) |
 | `make outline-eco` | the reduced outline from the sized outline's routed database |
 | `make clock-eco-both` | the clock ECO (`flow/clock_split_eco.tcl`): the timing ECO's far-load clock buffers become `sg13g2_buf_16`, on `sized_eco2` and `reduced` (variants `sized_eco3` and `reduced_eco`) |
