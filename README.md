@@ -35,7 +35,7 @@ on run 25's databases ended `SIGNOFF PASS lvd: 32 passed` and `SIGNOFF PASS lvd_
 passed`: the databases that `make signoff` built from a clean checkout of release 1.1's flow pass
 release 1.1's release runs.
 
-| figure (sign-off's release runs, run 26) | limit | `sized_excess` | `reduced_excess` |
+| figure (run 26: release runs at a0fd4a5, ECO at edcaa7a; open items below) | limit | `sized_excess` | `reduced_excess` |
 |---|---|---|---|
 | setup slack, slow corner | >= 0 | +0.339 ns (release 1.1: +0.349) | +0.339 ns (+0.343) |
 | hold slack, fast corner | >= 0 | +0.033 ns | +0.049 ns |
@@ -45,7 +45,8 @@ release 1.1's release runs.
 | scan chains 0 to 4 | | 1,382, 1,382, 1,391, 1,382, 137 | the same |
 | IR drop, LVS, DRC (main deck), antennas | 3%, clean | pass | pass |
 | equiv, rtl, gatesim, bench | pass | 6, 6, 24 and 16 of each | the same |
-| mutants | 26 of 30, 14 of 20 | 25 of 30 (tool: row), 15 of 20 | the same |
+| mutants | 26 of 30, 14 of 20 | **open**: 25 of 30 (tool: row), 15 of 20 | **open**, the same |
+| whole runs (DRC extra rules) | pass | **open**: not completed in run 26 | **open**, the same |
 | own checks: floorplan, scan shift, four-state, abstract, pins, latch-up | pass, 0 markers | pass, latch-up 0 markers | pass, latch-up 0 markers |
 
 **Release 1.1 is commit 2fcbdf9.** At that commit, with the databases of run 23,
