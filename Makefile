@@ -321,8 +321,9 @@ ir-drop:
 	python3 scripts/ir_drop.py $(signoff_out)
 	! python3 scripts/ir_drop.py tests/cases/ir_drop_over > /dev/null
 
-# abstract of a routed variant: the flow's abstract with the notch cut out and the L as its
-# OVERLAP outline, then its check, which must fail on the flow's abstract as written
+# abstract of a routed variant: the flow's abstract with the L as its obstructions and its OVERLAP
+# outline, then its check, which must fail on the flow's abstract as written and on a copy of the
+# abstract whose Metal1 obstructions leave the L's arm over the notch open
 .PHONY: abstract
 # (a folder of its own: KLayout reads every LEF beside a DEF that it streams)
 abstract_dir = $(results)/abstract
@@ -332,6 +333,10 @@ abstract:
 	python3 scripts/abstract_lef.py $(abstract_dir)/lvd_rect.lef $$(cat $(abstract_dir)/lvd_rect.lef.notch) $(abstract_dir)/lvd.lef
 	python3 scripts/check_abstract.py --site-lef $(site_lef) flow/config.mk $(outline) $(abstract_dir)/lvd.lef
 	! python3 scripts/check_abstract.py --site-lef $(site_lef) flow/config.mk $(outline) $(abstract_dir)/lvd_rect.lef > /dev/null
+	awk '/^ *OBS/ {obs = 1} obs && /RECT/ && ++n == 2 {next} 1' $(abstract_dir)/lvd.lef > $(abstract_dir)/lvd_open.lef
+	! python3 scripts/check_abstract.py --site-lef $(site_lef) flow/config.mk $(outline) $(abstract_dir)/lvd_open.lef > $(abstract_dir)/lvd_open.log
+	grep -q "^FAIL the obstructions cover the L on Metal1 " $(abstract_dir)/lvd_open.log
+	grep -q "FAIL (1 failed)" $(abstract_dir)/lvd_open.log
 
 # the latch-up rules LU.c and LU.c1 of the kit's extra DRC rules, which sign-off's whole run has
 # not finished on this die (signoff/pending), flat in tiles; the check must fail on a drawn

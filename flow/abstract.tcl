@@ -1,6 +1,5 @@
-# Abstract of the routed block: the flow's abstract, whose obstructions are the die's rectangle on
-# every layer used, and the notch's corner, which scripts/abstract_lef.py cuts out of it.
-# LVD_ABSTRACT_IN names the database, LVD_ABSTRACT_OUT the abstract before the cut.
+# Abstract of the routed block and the notch's corner, from which scripts/abstract_lef.py makes the
+# L. LVD_ABSTRACT_IN names the database, LVD_ABSTRACT_OUT the flow's abstract.
 read_db $::env(LVD_ABSTRACT_IN)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -17,6 +16,9 @@ foreach blockage [$block getBlockages] {
 if {$notch eq ""} {
   error "abstract: no notch blockage at the die's southwest corner"
 }
+
+# the bloated obstructions span the block's shapes, not the die, and stop at the core's east edge,
+# so scripts/abstract_lef.py replaces them by the L
 write_abstract_lef -bloat_occupied_layers $::env(LVD_ABSTRACT_OUT)
 set out [open $::env(LVD_ABSTRACT_OUT).notch w]
 puts $out $notch

@@ -5,8 +5,10 @@ python3 scripts/check_abstract.py --site-lef STDCELL.lef CONFIG OUTLINE ABSTRACT
 The notch comes from the flow's settings (CONFIG, then the outline's file), rounded out to whole
 sites and rows as the flow rounds it; the site's size is read from STDCELL.lef. The check fails
 when the macro's size is not the die's, a pin or obstruction shape overlaps the notch, any shape
-lies on TopMetal2 (the chip's), the OVERLAP outline is not exactly the L, a pin has no shape, or
-the supplies VDD and VSS are missing.
+lies on TopMetal2 (the chip's), the union of the obstructions leaves part of the L open on any
+layer from Metal1 to TopMetal1, the OVERLAP outline is not exactly the L, a pin has no shape, or
+the supplies VDD and VSS are missing. Obstruction polygons with an edge that is neither horizontal
+nor vertical are not counted in the union.
 """
 
 import argparse
@@ -101,6 +103,44 @@ check(not in_notch, f"no pin or obstruction shape in the notch ({len(in_notch)} 
 top = [f"{o}" for o, l, p in shapes if l == "TopMetal2"]
 check(not top, f"no shape on TopMetal2 ({len(top)} found)")
 check(drawn and all(s[1] is not None for s in drawn), "every shape has a layer")
+
+
+def rectilinear(points):
+    return all(a[0] == b[0] or a[1] == b[1] for a, b in zip(points, points[1:] + points[:1]))
+
+
+def spans_at(points, x):
+    """The y spans that a rectilinear shape covers at x, which is no vertex's x."""
+    edges = zip(points, points[1:] + points[:1])
+    ys = sorted(a[1] for a, b in edges if a[1] == b[1] and min(a[0], b[0]) < x < max(a[0], b[0]))
+    return list(zip(ys[0::2], ys[1::2]))
+
+
+def open_parts(layer):
+    """The rectangles of the L that no obstruction on the layer covers, strip by strip in x."""
+    covers = [p for o, l, p in shapes if o == "OBS" and l == layer and rectilinear(p)]
+    xs = sorted({die[0], die[2], notch_x} | {x for p in covers for x, y in p if die[0] < x < die[2]})
+    parts = []
+    for x1, x2 in zip(xs, xs[1:]):
+        middle = (x1 + x2) / 2
+        low = notch_y if middle < notch_x else die[1]
+        for y1, y2 in sorted(span for p in covers for span in spans_at(p, middle)):
+            if y1 > low:
+                parts.append((x1, low, x2, min(y1, die[3])))
+            low = max(low, y2)
+            if low >= die[3]:
+                break
+        if low < die[3]:
+            parts.append((x1, low, x2, die[3]))
+    return [part for part in parts if part[1] < part[3]]
+
+
+# the obstructions' union against the L, layer by layer
+for layer in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"):
+    parts = open_parts(layer)
+    area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in parts) / DBU**2
+    first = f", first x {parts[0][0] / DBU} to {parts[0][2] / DBU}, y {parts[0][1] / DBU} to {parts[0][3] / DBU} um" if parts else ""
+    check(not parts, f"the obstructions cover the L on {layer} ({area:.2f} um2 open{first})")
 
 expected = {(notch_x, die[1]), (die[2], die[1]), (die[2], die[3]), (die[0], die[3]), (die[0], notch_y), (notch_x, notch_y)}
 overlap = [p for o, l, p in shapes if l == "OVERLAP"]
