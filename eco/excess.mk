@@ -7,6 +7,7 @@ excess-copy:
 	mkdir -p $(excess)
 	cp -r rtl model tb tests design.json $(excess)/
 	patch -s -p1 -d $(excess) < eco/excess.patch
+	patch -s -p1 -d $(excess) < eco/crossing.patch
 
 # the patched copy through the frozen synthesis script, in a variant of its own
 excess_synth := $(flow_dir)/results/ihp-sg13g2/lvd/excess_synth

@@ -92,10 +92,6 @@ proc register_out {name} {
 # existing registers, ports and reset nets
 set shift_register(14) [register_out {u_ring.shift_register[14]$_DFFE_PN0P_}]
 set shift_register(15) [register_out {u_ring.shift_register[15]$_DFFE_PN0P_}]
-set settle_count_n(0) [register_out {u_ring.settle_count[0]$_DFFE_PN1P_}]
-set settle_count_n(1) [register_out {u_ring.settle_count[1]$_DFFE_PN1P_}]
-set update_delayed [register_out {u_ring.update_delayed$_DFF_PN0_}]
-set update_reference [register_out {u_ring.update_reference$_DFF_PN0_}]
 set ring_active [register_out {u_ring.u_ring_status_sync.sync_out$_DFF_PN0_}]
 set sym_ready [register_out {u_sym_in.sym_ready$_DFF_PN0_}]
 set load_bank [register_out {u_sym_in.load_bank$_DFF_PN0_}]
@@ -135,13 +131,13 @@ foreach bit {14 15} {
   [$shift findITerm D] connect [source_net excess_capture_next_$bit]
 }
 
-# core copy, clk: loaded with the list size and frame length
-add_cell sg13g2_xor2_1 excess_eco_update_change [list A $update_delayed B $update_reference X excess_update_change]
-add_cell sg13g2_and2_1 excess_eco_settled [list A $settle_count_n(0) B $settle_count_n(1) X excess_settled]
-add_cell sg13g2_and3_1 excess_eco_cfg_load [list A $ring_active B excess_settled C excess_update_change X excess_cfg_load]
+# crossing mends, with the configuration's take and commit
+source [file join [file dirname [info script]] crossing_eco.tcl]
+
+# core copy, clk: committed with the list size and frame length
 foreach bit {0 1} {
   set copy "cfg_excess_limit\[$bit\]"
-  add_cell sg13g2_mux2_1 excess_eco_copy_$bit [list A0 $copy A1 "u_ring.cfg_hold\[[expr {14 + $bit}]\]" S excess_cfg_load X excess_copy_next_$bit]
+  add_cell sg13g2_mux2_1 excess_eco_copy_$bit [list A0 "u_ring.cfg_take\[[expr {14 + $bit}]\]" A1 $copy S $cfg_commit_n X excess_copy_next_$bit]
   add_register "u_ring.$copy\$_DFFE_PN0P_" excess_copy_next_$bit $ring_core_reset {u_ring.update_delayed$_DFF_PN0_}
   [[find_inst "u_ring.$copy\$_DFFE_PN0P_"] findITerm Q] connect [source_net $copy]
 }
@@ -319,12 +315,19 @@ proc nearest_leaf {inst port} {
   puts "excess_eco: [$inst getName] clocked from $best ([expr {$loads + 1}] loads, [format %.1f [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]] um)"
   return $net
 }
+proc flop_clock {inst} {
+  foreach pattern {u_ring.cfg_hold* u_ring.snapshot_take* u_ring.snapshot_pending*} {
+    if {[string match $pattern [$inst getName]]} {
+      return ring_clk
+    }
+  }
+  return clk
+}
 set new_flops {}
 foreach inst $added {
   if {[$inst findITerm SCD] ne "NULL"} {
     lappend new_flops $inst
-    set port [expr {[string match u_ring.cfg_hold* [$inst getName]] ? "ring_clk" : "clk"}]
-    [$inst findITerm CLK] connect [nearest_leaf $inst $port]
+    [$inst findITerm CLK] connect [nearest_leaf $inst [flop_clock $inst]]
   }
 }
 
@@ -383,7 +386,7 @@ proc chain_members {chain} {
 # each new flop follows the nearest flop of its clock's chains. A shift pair keeps its order, so a
 # synchronizer's first stage gains no load, and a chain's last flop keeps its place.
 foreach inst $new_flops {
-  set port [expr {[string match u_ring.cfg_hold* [$inst getName]] ? "ring_clk" : "clk"}]
+  set port [flop_clock $inst]
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 0
