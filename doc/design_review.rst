@@ -268,9 +268,10 @@ Each row gives the test or run of release 1.2 that covers it (``runs/26_excess.r
        candidate of a list of 32 reaches 128, so this case cannot arise in this design.
      - Run ``excess_ones``.
    * - E10
-     - No candidate of a list of 32 has an excess above 70: every frame has at least 18 paths one
-       input bit away from the best (10 code bits, at most 7 units each). Code 3's limit of 128
-       therefore never ends a list, and code 3 decodes exactly as code 0.
+     - No candidate of a list of 32 has an excess above 70: every frame of 24 or more steps has at
+       least 154 paths whose code bits differ from the best path's in exactly 10 places, each at
+       most 7 units. Code 3's limit of 128 therefore never ends a list, and code 3 decodes exactly
+       as code 0.
      - minor
      - None in the design, since the codes are specified. The verification note states it, and
        code 3 stays the code that a master writing ones selects (E4, E9), so such a master sees

@@ -233,11 +233,11 @@ both        both sides start from their defaults.
 
 The chip must observe the following rules:
 
-* Each reset is held low for at least four ``ring_clk`` cycles (200 ns) with both clocks
-  running, so that the other domain sees it.
-* A ring reset does not start within two ``ring_clk`` cycles after a ``ring_update``, because the
-  core could then take a configuration that mixes the old and the new one.
-* The first symbol accepted after a core reset carries ``sym_first``.
+* Each reset is held low for at least four ``ring_clk`` cycles (200 ns at 20 MHz) with both
+  clocks running, so that the other domain sees it.
+* A ring reset does not start earlier than two ``ring_clk`` periods after the ``ring_clk`` edge
+  that takes a ``ring_update``, because the core could otherwise keep the old configuration
+  (release 1.1: take a mix of the old and the new one).
 
 Scan and test modes
 -------------------

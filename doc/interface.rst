@@ -21,7 +21,7 @@ m_axis_tvalid       out    clk       a byte is offered
 m_axis_tready       in     clk       the receiver takes the byte offered
 m_axis_tlast        out    clk       last byte of the frame
 m_axis_tuser[6:0]   out    clk       bit 0 pass flag, bits 5:1 rank, bit 6 first byte of the frame
-ring_clk            in               register ring clock, 20 MHz, asynchronous to ``clk``
+ring_clk            in               register ring clock, up to 20 MHz, asynchronous to ``clk``
 ring_rst_n          in     async     ring reset, active low, asserted asynchronously
 ring_in             in     ring_clk  serial data into the ring
 ring_out            out    ring_clk  serial data out of the ring, bit 0 of the shift register
@@ -56,7 +56,8 @@ condition at the transfer                  outcome
 =========================================  ==================================================
 
 ``sym_ready`` is low during a core reset, until the core has taken its configuration after a core
-reset, and while both symbol banks hold frames that are loaded or being decoded.
+reset, and while both symbol banks hold frames that are loaded or being decoded, and high
+otherwise.
 
 Stream output
 -------------
@@ -98,9 +99,14 @@ bits     field             access  default  function
 63:48    candidates        RO      0        candidates whose CRC check has ended, wrapping
 =======  ================  ======  =======  ====================================================
 
-The counters are kept in the core, are cleared by a core reset and are not changed by a ring
-reset. A ring reset clears the ring's copy of the snapshot until the next snapshot arrives, and
-the copy reads zero while the core is in reset.
+The counters are kept in the core, are cleared by a core reset and are not changed by a ring reset.
+A ring reset clears the ring's copy of the snapshot until the next snapshot arrives, at the latest
+for a capture on the tenth ``ring_clk`` edge after ``ring_rst_n`` rises (release 1.1 can first
+deliver a snapshot from before the reset), and from the fifth ``ring_clk`` edge after ``rst_n``
+falls until ``rst_n`` rises the copy reads zero.
+
+``ring_clk`` may stop between ring accesses, except while a reset is held and until ``sym_ready``
+has risen after a core reset. The capture rule then counts rising edges of ``ring_clk``.
 
 Excess limit
 ------------
@@ -110,7 +116,8 @@ is always walked and checked. When the pop for candidate *k* >= 1 finds the best
 entry's score at or above the frame's limit, the list ends as on an empty stack: candidate *k*
 is not walked, candidate *k* - 1's CRC check completes and emits it if it passes, and otherwise
 candidate 0 leaves with the pass flag low and rank 0. At code 0 the block behaves exactly as
-release 1.1, and ``m_axis_tuser``, the counters and the cycle counts are the same at every code.
+release 1.1. At every code, ``m_axis_tuser`` and the counters keep their meaning, and a list that
+the limit ends before candidate *k* counts *k* candidates.
 
 =====  ==============  ============================================================
 code   limit (units)   candidates walked after candidate 0
@@ -124,8 +131,9 @@ code   limit (units)   candidates walked after candidate 0
 Release 1.1 documented bits 15:14 as read-only. From release 1.2 every ``ring_update`` must write
 them with the wanted code: a master that writes ones there, as was allowed before, selects code 3,
 a limit of 128, and reads 3 back. No candidate of a list of at most 32 has a score above 70 (every
-frame has at least 18 paths one input bit from the best, each 10 code bits of at most 7 units), so
-code 3 never ends a list in this design and decodes as code 0.
+frame of 24 or more steps has at least 154 paths whose code bits differ from the best path's in
+exactly 10 places, each at most 7 units), so code 3 never ends a list in this design and decodes
+as code 0.
 
 Requests that meet
 ------------------
@@ -133,13 +141,15 @@ Requests that meet
 =================================================  ============================================
 case                                               outcome
 =================================================  ============================================
-``ring_update`` and a frame's first step           a first step taken 6 or more ``clk`` cycles
-                                                   after the ``ring_clk`` edge of the update uses
-                                                   the new configuration; one taken before that
-                                                   edge uses the old; one taken in between uses
-                                                   either, never a mix of the two
+``ring_update`` and a frame's first step           a first step taken on the ninth rising edge of
+                                                   ``clk`` after the ``ring_clk`` edge of the
+                                                   update, or later, uses the new configuration
+                                                   (release 1.1: the sixth); one taken before that
+                                                   ``ring_clk`` edge uses the old; one taken in
+                                                   between uses either, never a mix of the two
 ``ring_capture`` and a counter change              a capture includes every counter change made
-                                                   at least 8 ``ring_clk`` cycles before its edge
+                                                   at least 11 ``ring_clk`` cycles before its edge
+                                                   (release 1.1: 8)
 two ring controls on one edge                      the one with the highest priority acts, the
                                                    others are ignored
 symbol bank written while the other is decoded     never the same word: address bit 8 differs
@@ -159,7 +169,8 @@ reset               effect
 ==================  ===========================================================================
 core alone          aborts the frame in progress, empties both symbol banks and the output,
                     clears the counters; the ring keeps its registers; after it, the core takes
-                    the ring's configuration once and then raises ``sym_ready``
+                    the ring's configuration once and then raises ``sym_ready``, within six
+                    ``ring_clk`` cycles after ``rst_n`` rises
 ring alone          the configuration returns to its defaults and the shift register to the
                     value that a capture would then load (defaults in bits 15:0, zero above);
                     the core keeps the configuration it last took and goes on decoding
@@ -167,10 +178,13 @@ both                both sides start from their defaults
 ==================  ===========================================================================
 
 Each reset is released inside the block through a two-stage synchronizer. The ring ignores its
-controls on the first two rising edges of ``ring_clk`` after ``ring_rst_n`` rises and acts on
-them from the third. The core keeps ``sym_ready`` low until it has its configuration. Each reset must be held low for at least four ``ring_clk`` cycles (200 ns), so that the other
-domain sees it. A ring reset must not start within two ``ring_clk`` cycles after a
-``ring_update``, because the core could then take a configuration that mixes the old and the
-new one. The first transfer that a port accepts after its reset ends behaves as after
-power-up. The
-first symbol accepted after a core reset must carry ``sym_first`` to start a frame.
+controls on the first two rising edges of ``ring_clk`` after ``ring_rst_n`` rises and acts on them
+from the third. The core keeps ``sym_ready`` low until it has its configuration. Each reset must be
+held low for at least four ``ring_clk`` cycles (200 ns at 20 MHz), so that the other domain sees it.
+A ring reset must not start earlier than two ``ring_clk`` periods after the ``ring_clk`` edge that
+takes a ``ring_update``, because the core could otherwise keep the old configuration (release 1.1:
+take a mix of the old and the new one). A ring reset that starts after a core reset ends and before
+``sym_ready`` rises leaves the core with the ring's configuration from before it or with the
+defaults, never a mix (release 1.1 can take a mix). The first transfer that a port accepts after its
+reset ends behaves as after power-up. After a core reset, steps are discarded until one carries
+``sym_first``.

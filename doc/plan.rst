@@ -143,7 +143,8 @@ The emitted candidate's data bits are read back again and packed into ``ceil(D /
 the first bit of the frame in bit 7 of the first byte. The unused low bits of the last byte are
 zero. Every beat carries ``m_axis_tuser``: bit 0 is the pass flag, bits 5:1 the rank of the
 emitted candidate and bit 6 marks the first beat of the frame. ``m_axis_tlast`` marks the last
-beat. For *L* = 512 a frame is 62 beats.
+beat. For *L* = 512 a frame is 62 beats. The output buffers two beats, and a read back waits
+while both are full.
 
 Frame handling
 --------------
@@ -254,22 +255,31 @@ continuously, so ``ring_capture`` loads the latest complete snapshot at once. Th
 the timing of both transfers are in :doc:`interface`.
 
 **Configuration transfer.** ``ring_update`` loads the ring's held configuration (14 bits in
-release 1.1, 16 from release 1.2) and inverts the update toggle. The core synchronizes the toggle through two flip-flops and, on a change, loads
-the held configuration, which is stable by then. While the ring is in reset, and for three
-``clk`` cycles after its synchronized reset ends, the core copies the synchronized toggle into
-its reference without loading, so a ring reset never changes the core's configuration. The
-ring inverts the toggle once more, with the held configuration unchanged, when it sees the
-synchronized core reset end. After a core reset the core therefore loads the ring's held
-configuration within a few ``ring_clk`` cycles. When the core, from four cycles after its own
-reset ends and before any load, finds the ring in reset, it keeps its defaults, which equal the
-ring's.
+release 1.1, 16 from release 1.2) and inverts the update toggle. The core synchronizes the
+toggle through two flip-flops and, on a change, takes the held configuration, which is stable by
+then. While the ring is in reset, and for three ``clk`` cycles after its synchronized reset ends,
+the core copies the synchronized toggle into its reference without taking, so a ring reset never
+changes the core's configuration. From release 1.2 the take goes into a register of its own and
+is committed to the configuration three cycles later, only if the synchronized ring reset stayed
+inactive at each of those edges. Otherwise the core keeps the configuration that it has. A ring
+reset that clears the held configuration during a take therefore never leaves a mix (release
+1.1 loads the configuration at the take). The ring inverts the toggle once more, with the held
+configuration unchanged, when it sees the synchronized core reset end. After a core reset the
+core therefore takes the ring's held configuration within the bound that :doc:`interface` gives,
+section "Resets". When the core, from four cycles after its own reset ends and before any
+commit, finds the ring in reset, it keeps its defaults, which equal the ring's.
 
 **Counter transfer.** The core copies its counters into a held snapshot and inverts its request
-level whenever the request equals the synchronized acknowledge. The ring's acknowledge is a
-plain copy of the synchronized request, kept up also while the core is in reset, and the ring
-loads the snapshot whenever the synchronized request differs from its acknowledge. Neither side
-keeps a reference that a reset of the other side can leave stale, so the transfer resumes by
-itself after either reset. One round takes about three ``ring_clk`` cycles.
+level whenever the request equals the synchronized acknowledge, and from release 1.2 also on
+every cycle while the synchronized ring reset is active, so that the ring's first take after its
+reset is current. The ring's acknowledge is a plain copy of the synchronized request, kept up
+also while the core is in reset, and the ring takes the snapshot whenever the synchronized
+request differs from its acknowledge. From release 1.2 the take goes into a register of its own
+and is copied three ``ring_clk`` edges later, only if the synchronized core reset stayed inactive
+at each of those edges, so a core reset that clears the held snapshot during a take never shows
+(release 1.1 copies at the take). Neither side keeps a reference that a reset of the other side
+can leave stale, so the transfer resumes by itself after either reset. One round takes about
+three ``ring_clk`` cycles.
 
 Clocks and resets
 -----------------
