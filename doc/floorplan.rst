@@ -209,10 +209,11 @@ chains of equal length.
 Release 1.2 ECO
 ---------------
 
-Release 1.2's excess limit is drawn into the routed databases of both outlines (``sized_eco3``
-and ``reduced_eco``) by ``flow/excess_eco.tcl``. No start cell is moved, removed or resized: the
-start's cells are locked during legalization, and the ECO's new cells take free sites next to the
-cells that they connect. The patch is 47 cells.
+Release 1.2, the excess limit and the crossing mends, is drawn into the routed databases of both
+outlines (``sized_eco3`` and ``reduced_eco``) by ``flow/excess_eco.tcl`` and
+``flow/crossing_eco.tcl``. No start cell is moved, removed or resized: the start's cells are held
+during repair and locked during legalization, and the ECO's new cells take free sites next to the
+cells that they connect. The patch is 189 cells, 81 of them flops.
 
 =======================================  =====  ==============================================
 group                                    cells  content
@@ -221,8 +222,8 @@ ring field (``ring_clk``)                8      two flops of ``cfg_hold[15:14]``
                                                 decode and selects, and two AND-OR gates that
                                                 add the field to the capture of
                                                 ``shift_register[15:14]``
-core copy (``clk``)                      7      ``cfg_excess_limit``, its load decode and
-                                                selects
+core copy (``clk``)                      4      ``cfg_excess_limit`` and its selects on the
+                                                configuration commit
 bank copies                              15     four flops, each with its select and tie cell
                                                 (no reset, as the list size's), and the frame
                                                 start decode
@@ -231,17 +232,29 @@ frame copy                               8      ``frame_excess_limit``, the forw
 compare and flag                         8      ``excess_stop`` and its compare of stack bits
                                                 31:25 with the code
 start decision                           1      the OR of ``last_rank`` and ``excess_stop``
+configuration take and commit (``clk``)  41     ``cfg_take`` (16 flops and selects), three
+                                                pending flops with two AND gates, the take's
+                                                decode and the commit's NAND, which drives
+                                                release 1.1's select tree of the configuration
+                                                registers, and two copies of inverters that
+                                                release 1.1's configuration shared with the
+                                                capture
+snapshot take and copy (``ring_clk``)    103    ``snapshot_take`` (48 flops and selects), three
+                                                pending flops with two AND gates, the take's
+                                                decode and the copy's NAND, which drives release
+                                                1.1's select tree of ``snapshot_copy``
+held snapshot's gate                     1      the OR of the send and the inactive ring status
+                                                on the clock gate's enable
 =======================================  =====  ==============================================
 
-The patch loads 34 existing nets: 20 register outputs (among them stack bits 31:25 of slot 0), five
-input ports, five scan enable nets and four reset nets of neighbouring flops, besides the clock
-leaves. A net pushed over Liberty's fanout of 8 or its slew or capacitance limits gets one repair
-buffer, and repair is held to the nets that the ECO made or loaded, so at most 34 buffers are
-added: the goal on ``cells_added`` is 47 + 34 = 81. The goals on ``cells_moved``,
-``cells_removed`` and ``cells_resized`` are 0. Every net with a pin on a new cell is routed again,
-about 105, and the detailed router also rips up and reroutes neighbours while it clears the
-violations of its first passes. The goal on ``nets_rerouted`` is 1% of the block's 37,400 nets,
-374, which keeps the change local to the new cells.
+The loads of the held registers in the two select trees' cones move to the takes, so no start cell
+is removed. The patch's cells have 694 input pins on 318 signal nets and the flops' clock and scan
+nets, and repair gives each net that it pushes over Liberty's fanout of 8 or its slew or capacitance
+limits a buffer or a small tree. On a trial ECO of the sized outline's first routed database, before
+the timing ECO rounds, repair added 67 buffers and the ECO 256 cells in all, with 976 nets routed
+again. The goal on ``cells_added`` is 280, and on ``nets_rerouted`` 3% of the block's 37,400 nets,
+1,122, which keeps the change local to the new cells and their neighbours. The goals on
+``cells_moved``, ``cells_removed`` and ``cells_resized`` are 0.
 
 Each new flop is clocked from the nearest leaf of its clock's ungated tree (a net whose path to
 the clock port holds only buffers and inverters) that drives fewer than 8 loads, and takes its

@@ -1,6 +1,7 @@
-# Functional ECO of the excess limit on a routed database (eco_start.odb). The new registers and their
-# cones are drawn here cell by cell from the existing registers and ports, the list stop joins the
-# start decision through one gate, and only their nets are routed again (flow/eco_finish.tcl).
+# Functional ECO of release 1.2 on a routed database (eco_start.odb): the excess limit and the
+# crossing mends (flow/crossing_eco.tcl). The new registers and their cones are drawn here cell by
+# cell from the existing registers and ports, the list stop joins the start decision through one
+# gate, and only their nets are routed again (flow/eco_finish.tcl).
 # Sign-off's equiv proves the result against the patched copy's synthesis.
 source $::env(SCRIPTS_DIR)/load.tcl
 file mkdir $::env(REPORTS_DIR)
@@ -480,15 +481,30 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-foreach net $held {
-  $net setDoNotTouch 0
+# the start's cells are held too, so that repair only buffers and sizes the ECO's own
+set new_cells [dict create]
+foreach inst $added {
+  dict set new_cells [$inst getName] 1
 }
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 # release 1.1 left no miss, so a repair here serves the new logic; its margins stay at zero, so that
 # paths that release 1.1 closed with less than the timing ECO's margins are left alone
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   repair_timing -setup -hold -setup_margin 0 -hold_margin 0 -verbose
   report_excess
+}
+foreach net $held {
+  $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
 }
 orfs_write_db $::env(RESULTS_DIR)/6_0_excess_edit.odb
 

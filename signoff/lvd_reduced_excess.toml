@@ -1,9 +1,7 @@
-include = ["signoff/lvd_reduced.limits.toml", "signoff/lvd_common.toml"]
+include = ["signoff/lvd_reduced.limits.toml", "signoff/lvd_common.toml", "signoff/lvd_excess_common.toml"]
 
-# Release 1.2: the excess limit as a functional ECO (make excess-eco) on release 1.1's final
-# database of the reduced outline. The RTL and bench are the patched copy that make excess-copy
-# writes from eco/excess.patch.
-design = "build/excess/design.json"
+# Release 1.2: the excess limit and the crossing mends as a functional ECO (make excess-eco) on
+# release 1.1's final database of the reduced outline.
 
 [vars]
 stage = "6_final"
@@ -25,30 +23,7 @@ reason = "scan flops replace plain ones at the sized outline's floorplan, the ch
 [frozen]
 start = "build/flow/results/ihp-sg13g2/lvd/$start/6_final.odb"
 keep = ["placement", "outline", "pins", "pin_order"]
-reason = "the ECO adds the excess limit's registers, their cones, one gate on the start decision and the buffers that their loads need, and moves no cell of the start; the symbol pins moved with the notch's edge in the outline ECO, before this start, so against it they need no exception (sign-off fails an exception that matches no change)"
-
-# the ECO's own figures, derived in doc/floorplan.rst, section "Release 1.2 ECO": the patch's 47
-# cells and at most one repair buffer for each of the 34 existing nets that it loads, no start
-# cell moved, removed or resized, and at most 1% of the block's nets routed again
-[[goal]]
-figure = "cells_added"
-max = 81
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 374
+reason = "the ECO adds the excess limit's registers and their cones, one gate on the start decision, the crossings' take and commit registers, one gate on the snapshot's clock gate enable and the buffers that their loads need, and moves no cell of the start; the symbol pins moved with the notch's edge in the outline ECO, before this start, so against it they need no exception (sign-off fails an exception that matches no change)"
 
 # hand-off views (make handoff), committed in folders of their own and rebuilt from this database
 [[rebuilt]]
@@ -62,10 +37,3 @@ built = "build/handoff/$variant/*.lef"
 [[rebuilt]]
 committed = "views/reduced_excess/*.csv"
 built = "build/handoff/$variant/*.csv"
-
-# the candidate store's collision hold, whose loss only the wrapper's assertion shows; the patched
-# copy is made again after the fault is planted
-[[fault]]
-patch = "tests/faults/cand_no_hold.patch"
-build = "make excess-copy"
-fails = "bench"
