@@ -1621,3 +1621,15 @@ diff -ruN a/tests/cases/crossing.txt b/tests/cases/crossing.txt
 +  474 entries lost from a full stack
 +  rank  start step  start state  excess  parent  crc
 +     0         512            0       0       -  fail
+diff -ruN a/tests/test_model.py b/tests/test_model.py
+--- a/tests/test_model.py
++++ b/tests/test_model.py
+@@ -26,7 +26,7 @@
+ 
+ CASES_DIRECTORY = ROOT / "tests" / "cases"
+ CASE_NAMES = ["workload", "list8", "first_fail", "lengths", "ties", "list32", "config", "shortframes", "late_pass",
+-              "excess"]
++              "excess", "crossing"]
+ G1 = int("171", 8)
+ G2 = int("133", 8)
+ 
