@@ -481,30 +481,19 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-# the start's cells are held too, so that repair only buffers and sizes the ECO's own
-set new_cells [dict create]
-foreach inst $added {
-  dict set new_cells [$inst getName] 1
-}
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # release 1.1 left no miss, so a repair here serves the new logic; its margins stay at zero, so that
-# paths that release 1.1 closed with less than the timing ECO's margins are left alone
+# paths that release 1.1 closed with less than the timing ECO's margins are left alone. It may only
+# insert buffers: resizing, removing or cloning a start cell would break the frozen placement.
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  repair_timing -setup -hold -setup_margin 0 -hold_margin 0 -verbose
+  if {[catch {repair_timing -setup -hold -setup_margin 0 -hold_margin 0 -sequence buffer -skip_buffer_removal \
+      -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_vt_swap -skip_crit_vt_swap -skip_last_gasp -verbose} message]} {
+    puts "excess_eco: repair_timing stopped: $message"
+  }
   report_excess
 }
 foreach net $held {
   $net setDoNotTouch 0
-}
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
 }
 orfs_write_db $::env(RESULTS_DIR)/6_0_excess_edit.odb
 
