@@ -102,6 +102,21 @@ proc select_root {name flops} {
   return $gate
 }
 
+# three pending flops behind a take, each gated by the other domain's status, and the commit's NAND
+proc add_pending {kind take status commit_n reset neighbour} {
+  add_register "u_ring.${kind}_pending\[0\]\$_DFF_PN0_" $take $reset $neighbour
+  foreach bit {0 1 2} {
+    set flop [find_inst "u_ring.${kind}_pending\[$bit\]\$_DFF_PN0_"]
+    [$flop findITerm Q] connect [source_net "u_ring.${kind}_pending\[$bit\]"]
+    if {$bit < 2} {
+      set next [expr {$bit + 1}]
+      add_cell sg13g2_and2_1 crossing_eco_${kind}_pending_$next [list A "u_ring.${kind}_pending\[$bit\]" B $status X crossing_${kind}_pending_next_$next]
+      add_register "u_ring.${kind}_pending\[$next\]\$_DFF_PN0_" crossing_${kind}_pending_next_$next $reset $neighbour
+    }
+  }
+  add_cell sg13g2_nand2_1 crossing_eco_${kind}_commit [list A "u_ring.${kind}_pending\[2\]" B $status Y $commit_n]
+}
+
 set core_active [register_out {u_ring.u_core_status_sync.sync_out$_DFF_P_}]
 
 # configuration: take on the old load, commit after three cycles of an active ring
@@ -118,16 +133,8 @@ set cfg_commit_n [pin_net $cfg_load_gate Y]
 [$cfg_load_gate findITerm Y] connect [source_net crossing_cfg_load_n]
 
 add_cell sg13g2_inv_1 crossing_eco_cfg_load [list A crossing_cfg_load_n Y crossing_cfg_load]
-set reset [pin_net [find_inst [lindex $cfg_registers 0]] RESET_B]
-add_register {u_ring.cfg_pending[0]$_DFF_PN0_} crossing_cfg_load $reset [lindex $cfg_registers 0]
-[[find_inst {u_ring.cfg_pending[0]$_DFF_PN0_}] findITerm Q] connect [source_net {u_ring.cfg_pending[0]}]
-foreach bit {1 2} {
-  set previous "u_ring.cfg_pending\[[expr {$bit - 1}]\]"
-  add_cell sg13g2_and2_1 crossing_eco_cfg_pending_$bit [list A $previous B $ring_active X crossing_cfg_pending_next_$bit]
-  add_register "u_ring.cfg_pending\[$bit\]\$_DFF_PN0_" crossing_cfg_pending_next_$bit $reset [lindex $cfg_registers 0]
-  [[find_inst "u_ring.cfg_pending\[$bit\]\$_DFF_PN0_"] findITerm Q] connect [source_net "u_ring.cfg_pending\[$bit\]"]
-}
-add_cell sg13g2_nand2_1 crossing_eco_cfg_commit [list A {u_ring.cfg_pending[2]} B $ring_active Y $cfg_commit_n]
+set neighbour [lindex $cfg_registers 0]
+add_pending cfg crossing_cfg_load $ring_active $cfg_commit_n [pin_net [find_inst $neighbour] RESET_B] $neighbour
 
 # the take holds each bit in the polarity of its held and committed registers
 for {set bit 0} {$bit < 16} {incr bit} {
@@ -154,16 +161,8 @@ set snapshot_commit_n [pin_net $snapshot_load_gate Y]
 [$snapshot_load_gate findITerm Y] connect [source_net crossing_snapshot_load_n]
 
 add_cell sg13g2_nor2b_1 crossing_eco_snapshot_load [list A crossing_snapshot_load_n B_N $core_active Y crossing_snapshot_load]
-set reset [pin_net [find_inst [lindex $copies 0]] RESET_B]
-add_register {u_ring.snapshot_pending[0]$_DFF_PN0_} crossing_snapshot_load $reset [lindex $copies 0]
-[[find_inst {u_ring.snapshot_pending[0]$_DFF_PN0_}] findITerm Q] connect [source_net {u_ring.snapshot_pending[0]}]
-foreach bit {1 2} {
-  set previous "u_ring.snapshot_pending\[[expr {$bit - 1}]\]"
-  add_cell sg13g2_and2_1 crossing_eco_snapshot_pending_$bit [list A $previous B $core_active X crossing_snapshot_pending_next_$bit]
-  add_register "u_ring.snapshot_pending\[$bit\]\$_DFF_PN0_" crossing_snapshot_pending_next_$bit $reset [lindex $copies 0]
-  [[find_inst "u_ring.snapshot_pending\[$bit\]\$_DFF_PN0_"] findITerm Q] connect [source_net "u_ring.snapshot_pending\[$bit\]"]
-}
-add_cell sg13g2_nand2_1 crossing_eco_snapshot_commit [list A {u_ring.snapshot_pending[2]} B $core_active Y $snapshot_commit_n]
+set neighbour [lindex $copies 0]
+add_pending snapshot crossing_snapshot_load $core_active $snapshot_commit_n [pin_net [find_inst $neighbour] RESET_B] $neighbour
 
 for {set bit 0} {$bit < 48} {incr bit} {
   set hold_net [register_out [register_name "u_ring.snapshot_hold\[$bit\]"]]
