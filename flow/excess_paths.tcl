@@ -16,8 +16,8 @@ set registers [get_cells {u_ring.cfg_hold[14]$_DFFE_PN0P_ u_ring.cfg_hold[15]$_D
   u_ctrl.frame_excess_limit[0]$_DFFE_PN0P_ u_ctrl.frame_excess_limit[1]$_DFFE_PN0P_
   u_ctrl.excess_stop$_DFF_PN0_}]
 puts "excess_paths: [llength $gates] gates, [llength $registers] registers"
-if {[llength $gates] != 32 || [llength $registers] != 11} {
-  error "excess_paths: 32 gates and 11 registers expected"
+if {[llength $gates] != 29 || [llength $registers] != 11} {
+  error "excess_paths: 29 gates and 11 registers expected"
 }
 
 # the gate on the start decision, then the rest of the new logic
