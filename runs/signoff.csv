@@ -19,7 +19,7 @@ lvd_excess,bench_list8_cycles,6250
 lvd_excess,cell_area_um2,672848
 lvd_excess,core_area_um2,6.822e+06
 lvd_excess,die_area_um2,6.94343e+06
-lvd_excess,excepted_endpoints,2212
+lvd_excess,excepted_endpoints,2352
 lvd_excess,exceptions,10
 lvd_excess,hold_slack_ns,0.032701
 lvd_excess,max_delays_ns,8.695
