@@ -13,41 +13,40 @@ The picture is the routed design of release 1.1 in the outline sized at RTL free
 (memories grey, standard cells green, the notch pink, Metal5 straps and wires gold, TopMetal1
 straps red, pins blue). `doc/layout_reduced.png` shows the reduced outline (`reduced_eco`), which
 gives the chip a strip along the notch's east edge. Both pictures are of run 23's databases
-(`runs/23_release.rst`). Release 1.2 adds 54 cells to each, which do not show at this scale
-(`runs/26_sized_excess.png`, `runs/26_reduced_excess.png`).
+(`runs/23_release.rst`). Release 1.2 adds about 250 cells to each, which do not show at this
+scale (`runs/27_sized_excess.png`, `runs/27_reduced_excess.png`).
 
 ## Status
 
-**Release 1.2 (the excess limit) is built and not signed off.** Ring bits 15:14 become the
-read-write field `excess_limit`, and a list ends when the pop for candidate *k* >= 1 meets a score
-at or above 32, 64 or 128 metric units (codes 1 to 3; code 0 is release 1.1). It is made as an ECO
-on release 1.1's routed databases of both outlines (`flow/excess_eco.tcl`, `make excess-eco`):
-the new registers' cones and one gate on the start decision, 54 cells on each outline, no cell of
-release 1.1 moved. Its RTL, model, testbench and vectors are the patch `eco/excess.patch`, and
-release 1.1's files stay as they were. Run 26 (`runs/26_excess.rst`) made variants
-`sized_excess` and `reduced_excess` from run 25's `sized_eco3` and `reduced_eco` and ran their
-release runs at commit a0fd4a5: `SIGNOFF FAIL lvd_excess (not signed off): 32 passed; failed: mutants` and
-`SIGNOFF FAIL lvd_reduced_excess (not signed off): 32 passed; failed: mutants`. The one failed item of each is sign-off's
-mutants bar, 25 of 30 caught against 26, whose five survivors are equivalent (one new, four of
-release 1.1) and were left undecided by sign-off's proof (`tool:` rows in `signoff/pending`). No
-whole run of the two ECO configurations ran to its end in the session. Release 1.1's release runs
-on run 25's databases ended `SIGNOFF PASS lvd: 32 passed` and `SIGNOFF PASS lvd_reduced: 33
-passed`: the databases that `make signoff` built from a clean checkout of release 1.1's flow pass
-release 1.1's release runs.
+**Release 1.2 (the excess limit and the crossing mends) is built and not signed off.** Ring bits
+15:14 become the read-write field `excess_limit`, and a list ends when the pop for candidate *k*
+>= 1 meets a score at or above 32, 64 or 128 metric units (codes 1 to 3; code 0 is release 1.1).
+Both crossings between `clk` and `ring_clk` take the other domain's held data into registers of
+their own and commit it three edges later, only if the other domain's synchronized reset stayed
+inactive, and the held snapshot follows the counters while the ring is in reset
+(`doc/plan.rst`, "Configuration and counters"). Release 1.2 is made as one ECO on release 1.1's
+routed databases of both outlines (`flow/excess_eco.tcl` with `flow/crossing_eco.tcl`,
+`make excess-eco`): 189 cells of logic and their repair buffers, no cell of release 1.1 moved,
+removed or resized. Its RTL, model, testbench and vectors are the patches `eco/excess.patch` and
+`eco/crossing.patch`, and release 1.1's files stay as they were. Run 27
+(`runs/27_crossing.rst`) built release 1.1's databases again from a clean clone of 6fdd00b
+through the clock ECO, whose rebuilt Liberty views and pin tables equal the committed ones, and
+made variants `sized_excess` and `reduced_excess` from them with the ECO at commit 7c00512.
+Run 26's ECO, of the excess limit alone, ran at commit edcaa7a.
 
-| figure (run 26: release runs at a0fd4a5, ECO at edcaa7a; open items below) | limit | `sized_excess` | `reduced_excess` |
+| figure (run 27; open items below) | limit | `sized_excess` | `reduced_excess` |
 |---|---|---|---|
-| setup slack, slow corner | >= 0 | +0.339 ns (release 1.1: +0.349) | +0.339 ns (+0.343) |
-| hold slack, fast corner | >= 0 | +0.033 ns | +0.049 ns |
-| power, workload, typical corner | at most 59.9 mW | 42.16 mW | 42.30 mW |
-| frame interval, list of eight, code 0 | 3,200 and 18,000 cycles | 2,061 and 6,250 | 2,061 and 6,250 |
-| ECO: cells added, moved, nets routed again | 81, 0, 374 (goals) | 54, 0, 303 | 54, 0, 287 |
-| scan chains 0 to 4 | | 1,382, 1,382, 1,391, 1,382, 137 | the same |
-| IR drop, LVS, DRC (main deck), antennas | 3%, clean | pass | pass |
-| equiv, rtl, gatesim, bench | pass | 6, 6, 24 and 16 of each | the same |
-| mutants | 26 of 30, 14 of 20 | **open**: 25 of 30 (tool: row), 15 of 20 | **open**, the same |
-| whole runs (DRC extra rules) | pass | **open**: not completed in run 26 | **open**, the same |
-| own checks: floorplan, scan shift, four-state, abstract, pins, latch-up | pass, 0 markers | pass, latch-up 0 markers | pass, latch-up 0 markers |
+| setup slack, slow corner | >= 0 | +0.341 ns (release 1.1: +0.349) | not finished at this commit |
+| hold slack, fast corner | >= 0 | +0.033 ns | not finished at this commit |
+| power, workload, typical corner | at most 59.9 mW | 42.34 mW | not finished at this commit |
+| frame interval, list of eight, code 0 | 3,200 and 18,000 cycles | 2,061 and 6,250 | not finished at this commit |
+| ECO: cells added, moved, removed, resized, nets routed again | 280, 0, 0, 0, 1,122 (goals) | 251, 0, 0, 0, 753 | not finished at this commit |
+| scan chains 0 to 4 | | 1,382, 1,382, 1,410, 1,382, 188 (shift clean) | not finished at this commit |
+| IR drop, LVS, DRC (main deck), antennas | 3%, clean | pass (0.15%) | not finished at this commit |
+| equiv, rtl, gatesim, bench, faults | pass | 6, 6, 24, 16 and 3 of each | not finished at this commit |
+| mutants | 26 of 30, 14 of 20 | **open**: 25 of 30 (tool: row), 16 of 20 | not finished at this commit |
+| whole runs (DRC extra rules) | pass | **open**: not run | **open**, not run |
+| release run | SIGNOFF PASS | at 534c29f: `SIGNOFF FAIL lvd_excess (not signed off): 31 passed; failed: mutants, record`, the record on excepted endpoints, since recorded (2d4d37c); run again | not finished at this commit |
 
 **Release 1.1 is commit 2fcbdf9.** At that commit, with the databases of run 23,
 `signoff run signoff/lvd.toml --release` on the sized outline ends `SIGNOFF PASS lvd: 32 passed; not applicable: frozen, levels`, and
@@ -215,9 +214,21 @@ run), and the placement's checks.
   by sign-off itself in a review draw of the same RTL. The bar cannot be met by a test, and the
   RTL may not change to remove a mutant; the `tool:` rows of both ECO configurations hold it.
 - The whole runs of release 1.2's configurations have not run, so no `tool:` row for their DRC's
-  latch-up part was added; `make drc-latchup` stands in on both ECO variants (run 26).
-  `make signoff` chains the excess ECO after the clock ECO but has not run in one piece with it:
-  run 26 ran its steps by hand on run 25's databases.
+  latch-up part was added; `make drc-latchup` stands in on both ECO variants (run 27).
+  `make signoff` chains release 1.2's ECO after the clock ECO but has not run in one piece with
+  it: run 27 ran release 1.1's chain to the clock ECO, then the later steps by their make targets.
+- Release 1.1 (2fcbdf9) keeps the crossing faults that release 1.2 mends: a ring reset during the
+  core's configuration take after a core reset can leave a mix of configurations, a core reset
+  can tear the snapshot that the ring copies, and a ring reset alone can make the ring deliver a
+  snapshot from before it as new (`doc/interface.rst` gives release 1.1's bounds in
+  parentheses). Its committed abstracts were rebuilt with obstructions over the whole L.
+- Release 1.2's crossing tests: in a zero-delay simulation a reset never tears a value, so only
+  the two assertions in `lvd_ring.sv` show the configuration and snapshot faults, and
+  `excess_reset_config`'s two settings differ in the limit code alone; its sweep meets the take
+  by the drift of the two clocks' phases rather than by placing each point. Release 1.2's
+  four-state run leaves the RTL's assertions out, since Icarus has no `$past`. The mends add
+  three edges to each crossing (an update's first step on the ninth `clk` edge, counters 11
+  `ring_clk` cycles before a capture).
 - Release 1.2's function: code 3 (a limit of 128) never ends a list, since no candidate of a list
   of 32 has a score above 70 (design review E10); the empty-stack end of a list is reached by no
   frame with *L* of 24 or more, so coverage does not reach it; no mutant of any draw landed on the
@@ -293,16 +304,16 @@ pin tables are committed under `views/sized/` and `views/reduced/`, and each con
 
 | folder | contents |
 |---|---|
-| `eco/` | release 1.2's change as a patch of the RTL, model, testbench, vectors and `design.json` (`excess.patch`, applied to `build/excess` by `make excess-copy`), and its make targets (`excess.mk`) |
+| `eco/` | release 1.2's change as patches of the RTL, model, testbench, vectors and `design.json` (`excess.patch`, the excess limit, and `crossing.patch`, the crossing mends, applied in that order to `build/excess` by `make excess-copy`), and its make targets (`excess.mk`) |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the floorplan (`floorplan.rst`), the integration note (`integration.rst`), the design review (`design_review.rst`) and the testbench with its mutant survivors (`verification.rst`) |
 | `rtl/` | SystemVerilog, one module per file, with the SRAMs, clock gates and synchronizers behind wrappers |
 | `model/` | the Python reference model and the generator of the bench's vectors |
 | `tb/` | the self-checking testbench |
-| `tests/` | the model's tests and the vectors (`tests/cases`, generated by `model/gen_cases.py`) |
+| `tests/` | the model's tests, the vectors (`tests/cases`, generated by `model/gen_cases.py`) and the faults that sign-off plants (`tests/faults`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configuration, the outlines, hook scripts, the timing ECO, the outline ECO (`outline_eco.tcl`), the abstract and the hand-off views (`handoff.mk`, `timing_view.tcl`, `integration_sdc.tcl`) |
 | `scripts/` | the floorplan check, the flow-log check, the four-state and scan shift simulations, the IR drop check, the latch-up DRC check and its bad case, the duty probe's build, the power breakdown and estimate, the abstract's cut and check, the pin comparison of the two outlines, the pin table, the layout picture, and the comparison of two builds of a variant |
-| `signoff/` | the sign-off configurations (`lvd.toml`, `lvd_reduced.toml`; release 1.2's `lvd_excess.toml` and `lvd_reduced_excess.toml`; shared settings in `lvd_common.toml`, DRC alone with longer time-outs in `lvd_drc.toml`), the locked limits and the pending list |
+| `signoff/` | the sign-off configurations (`lvd.toml`, `lvd_reduced.toml`; release 1.2's `lvd_excess.toml` and `lvd_reduced_excess.toml`, with their shared settings in `lvd_excess_common.toml`; settings of all in `lvd_common.toml`, DRC alone with longer time-outs in `lvd_drc.toml`), the locked limits and the pending list |
 | `views/` | the committed hand-off views of both outlines, written by `make handoff-commit`: release 1.1's in `sized/` and `reduced/`, release 1.2's in `sized_excess/` and `reduced_excess/` |
 | `runs/` | the table of flow runs (`runs.csv`), a record of each run that decided something, excerpts of sign-off logs, and `signoff.csv`, which `signoff run --record` writes |
 
@@ -320,12 +331,12 @@ Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and GNU make.
 | `make place` | the flow through placement, under `build/flow` |
 | `make ci` | what CI runs: `make test`, the flow through placement from a clean start, its log and floorplan checks, and `signoff run --early` on the placed database |
 | `make signoff` | both outlines from a clean start of their variants: the sized outline to GDS, two timing ECO rounds against sign-off's extraction, the outline ECO, the clock ECO on both outlines (release 1.1), the excess ECO on both (release 1.2), the project's own checks and the views of all four, release 1.1's release runs, and the whole sign-off runs of release 1.2's two configurations side by side (hours; outside CI) |
-| `make excess-eco` | release 1.2: the patched copy's synthesis, then `flow/excess_eco.tcl` on `sized_eco3` and `reduced_eco` (variants `sized_excess` and `reduced_excess`) |
+| `make excess-eco` | release 1.2: the patched copy's synthesis, then `flow/excess_eco.tcl` with `flow/crossing_eco.tcl` on `sized_eco3` and `reduced_eco` (variants `sized_excess` and `reduced_excess`) |
 | `make excess-paths` | the worst paths through the excess ECO's cells of a routed variant, with sign-off's extraction |
 | `make signoff-run` | `signoff run --record` on a built variant (`signoff/lvd_reduced.toml` for `reduced_eco`) |
 | `make outline-eco` | the reduced outline from the sized outline's routed database |
 | `make clock-eco-both` | the clock ECO (`flow/clock_split_eco.tcl`): the timing ECO's far-load clock buffers become `sg13g2_buf_16`, on `sized_eco2` and `reduced` (variants `sized_eco3` and `reduced_eco`) |
-| `make abstract` | the L-shaped abstract of a routed variant and its check |
+| `make abstract` | the L-shaped abstract of a routed variant, obstructed over the whole L on Metal1 to TopMetal1, and its check with its two bad cases |
 | `make compare-pins` | the reduced outline's pins against the sized outline's |
 | `make drc-latchup` | the latch-up rules LU.c and LU.c1 of the kit's extra DRC rules on a routed variant, flat in tiles, and the check's bad cases (`make drc-latchup-bad`: one inside a tile, one across a tile line) |
 | `make handoff`, `make handoff-check` | a variant's hand-off views, and their check |
