@@ -49,7 +49,7 @@ lvd_reduced_excess,bench_list8_cycles,6250
 lvd_reduced_excess,cell_area_um2,674501
 lvd_reduced_excess,core_area_um2,6.822e+06
 lvd_reduced_excess,die_area_um2,6.94343e+06
-lvd_reduced_excess,excepted_endpoints,2212
+lvd_reduced_excess,excepted_endpoints,2352
 lvd_reduced_excess,exceptions,10
 lvd_reduced_excess,hold_slack_ns,0.048839
 lvd_reduced_excess,max_delays_ns,8.695
