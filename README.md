@@ -36,17 +36,18 @@ Run 26's ECO, of the excess limit alone, ran at commit edcaa7a.
 
 | figure (run 27; open items below) | limit | `sized_excess` | `reduced_excess` |
 |---|---|---|---|
-| setup slack, slow corner | >= 0 | +0.341 ns (release 1.1: +0.349) | not finished at this commit |
-| hold slack, fast corner | >= 0 | +0.033 ns | not finished at this commit |
-| power, workload, typical corner | at most 59.9 mW | 42.34 mW | not finished at this commit |
-| frame interval, list of eight, code 0 | 3,200 and 18,000 cycles | 2,061 and 6,250 | not finished at this commit |
-| ECO: cells added, moved, removed, resized, nets routed again | 280, 0, 0, 0, 1,122 (goals) | 251, 0, 0, 0, 753 | not finished at this commit |
-| scan chains 0 to 4 | | 1,382, 1,382, 1,410, 1,382, 188 (shift clean) | not finished at this commit |
-| IR drop, LVS, DRC (main deck), antennas | 3%, clean | pass (0.15%) | not finished at this commit |
-| equiv, rtl, gatesim, bench, faults | pass | 6, 6, 24, 16 and 3 of each | not finished at this commit |
-| mutants | 26 of 30, 14 of 20 | **open**: 25 of 30 (tool: row), 16 of 20 | not finished at this commit |
+| setup slack, slow corner | >= 0 | +0.341 ns (release 1.1: +0.349) | +0.338 ns (+0.343) |
+| hold slack, fast corner | >= 0 | +0.033 ns | +0.042 ns |
+| power, workload, typical corner | at most 59.9 mW | 42.34 mW | 42.48 mW |
+| frame interval, list of eight, code 0 | 3,200 and 18,000 cycles | 2,061 and 6,250 | 2,061 and 6,250 |
+| ECO: cells added, moved, removed, resized, nets routed again | 280, 0, 0, 0, 1,122 (goals) | 251, 0, 0, 0, 753 | 251, 0, 0, 0, 719 |
+| scan chains 0 to 4 | | 1,382, 1,382, 1,410, 1,382, 188 (shift clean) | the same |
+| IR drop, LVS, DRC (main deck), antennas | 3%, clean | pass (0.15%) | pass (0.15%) |
+| equiv, rtl, gatesim, bench, faults | pass | 6, 6, 24, 16 and 3 of each | the same |
+| mutants | 26 of 30, 14 of 20 | **open**: 25 of 30 (tool: row), 16 of 20 | **open**, the same |
 | whole runs (DRC extra rules) | pass | **open**: not run | **open**, not run |
-| release run | SIGNOFF PASS | at 534c29f: `SIGNOFF FAIL lvd_excess (not signed off): 31 passed; failed: mutants, record`, the record on excepted endpoints, since recorded (2d4d37c); run again | not finished at this commit |
+| own checks: floorplan, scan shift, four-state, abstract, pins, latch-up | pass, 0 markers | pass, latch-up 0 markers (53.8 min) | pass, latch-up 0 markers (46.0 min) |
+| release run | SIGNOFF PASS | at 534c29f: `SIGNOFF FAIL lvd_excess (not signed off): 31 passed; failed: mutants, record`, the record on excepted endpoints, since recorded (2d4d37c); run again | at 534c29f: `SIGNOFF FAIL lvd_reduced_excess (not signed off): 31 passed; failed: mutants, record`, the same; run again |
 
 **Release 1.1 is commit 2fcbdf9.** At that commit, with the databases of run 23,
 `signoff run signoff/lvd.toml --release` on the sized outline ends `SIGNOFF PASS lvd: 32 passed; not applicable: frozen, levels`, and
