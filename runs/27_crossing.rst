@@ -141,4 +141,10 @@ on ``excepted_endpoints`` alone, 2,352 against 2,212 recorded, since the take re
 crossings' paths; each configuration's figure was recorded by ``--only exceptions --record``
 (2d4d37c and the next commit), and the release runs were started again.
 
-@RERUN@
+The release runs again, at 3f3c845 (11:00 to 12:05)::
+
+    SIGNOFF FAIL lvd_excess (not signed off): 32 passed; failed: mutants; not applicable: levels
+    SIGNOFF FAIL lvd_reduced_excess (not signed off): 32 passed; failed: mutants; not applicable: levels
+
+The one failed item of each is the mutants bar, 25 of 30 against 26, held open by the ``tool:``
+rows. The whole runs were not run.

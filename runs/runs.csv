@@ -26,3 +26,4 @@ run,date,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 24_whole,2026-12-23,8a86c28 (run 23's databases),"whole sign-off runs of release 1.1, both SIGNOFF OPEN: only the DRC's latch-up part at its time-out (tool: rows)",0.349 / 0.343,0.00,0.033,0,"0 (main deck and extra parts 1, 2, 3, 5; general front and latch-up parts unfinished)",671484 / 673110,37302 / 37503
 25_chain,2026-12-23,8a86c28,"make signoff in one piece from a clean checkout, through the clock ECO: every variant's DEF and GDS the same as run 23's; own checks, views and whole runs not reached",0.349 / 0.343,0.00,0.033,0,,671484 / 673110,37302 / 37503
 26_excess,2026-12-23,"edcaa7a (ECO), a0fd4a5 (release runs)","excess ECO (release 1.2) on run 25's sized_eco3 and reduced_eco: 54 cells added on each, none moved; release runs SIGNOFF FAIL on mutants alone (25 of 30, tool: rows), every other check passed; release 1.1's release runs PASS on run 25's databases; whole runs not completed",0.339 / 0.339,0.00,0.033,0,0 (main deck),672730 / 674340,37359 / 37558
+27_crossing,2026-12-24,7c00512 (ECO); 3f3c845 (release runs),release 1.2 with the crossing mends as one ECO on both outlines of release 1.1 rebuilt from 6fdd00b; release runs SIGNOFF FAIL on mutants alone (tool: rows),0.341 / 0.338,0.00,0.033,0,0 (main deck; own latch-up check 0),678803 / 680413,37558 / 37756

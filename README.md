@@ -47,7 +47,7 @@ Run 26's ECO, of the excess limit alone, ran at commit edcaa7a.
 | mutants | 26 of 30, 14 of 20 | **open**: 25 of 30 (tool: row), 16 of 20 | **open**, the same |
 | whole runs (DRC extra rules) | pass | **open**: not run | **open**, not run |
 | own checks: floorplan, scan shift, four-state, abstract, pins, latch-up | pass, 0 markers | pass, latch-up 0 markers (53.8 min) | pass, latch-up 0 markers (46.0 min) |
-| release run | SIGNOFF PASS | at 534c29f: `SIGNOFF FAIL lvd_excess (not signed off): 31 passed; failed: mutants, record`, the record on excepted endpoints, since recorded (2d4d37c); run again | at 534c29f: `SIGNOFF FAIL lvd_reduced_excess (not signed off): 31 passed; failed: mutants, record`, the same; run again |
+| release run (at 3f3c845) | SIGNOFF PASS | `SIGNOFF FAIL lvd_excess (not signed off): 32 passed; failed: mutants` | `SIGNOFF FAIL lvd_reduced_excess (not signed off): 32 passed; failed: mutants` |
 
 **Release 1.1 is commit 2fcbdf9.** At that commit, with the databases of run 23,
 `signoff run signoff/lvd.toml --release` on the sized outline ends `SIGNOFF PASS lvd: 32 passed; not applicable: frozen, levels`, and
