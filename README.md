@@ -34,7 +34,7 @@ through the clock ECO, whose rebuilt Liberty views and pin tables equal the comm
 made variants `sized_excess` and `reduced_excess` from them with the ECO at commit 7c00512.
 Run 26's ECO, of the excess limit alone, ran at commit edcaa7a.
 
-| figure (run 27; open items below) | limit | `sized_excess` | `reduced_excess` |
+| figure (run 27: ECO at 7c00512, release runs at 3f3c845, `runs/27_release.txt`; open items below) | limit | `sized_excess` | `reduced_excess` |
 |---|---|---|---|
 | setup slack, slow corner | >= 0 | +0.341 ns (release 1.1: +0.349) | +0.338 ns (+0.343) |
 | hold slack, fast corner | >= 0 | +0.033 ns | +0.042 ns |
@@ -209,11 +209,14 @@ run), and the placement's checks.
 
 ### Open
 
-- **Release 1.2 is not signed off.** Its release runs (run 26) are open on sign-off's mutants bar
-  alone: 25 of 30 of the default draw caught against 26, the five survivors equivalent by the
-  arguments in the verification notes, one of them (19, `excess_stop` not reset) proved equivalent
-  by sign-off itself in a review draw of the same RTL. The bar cannot be met by a test, and the
-  RTL may not change to remove a mutant; the `tool:` rows of both ECO configurations hold it.
+- **Release 1.2 is not signed off.** Its release runs (run 27, at 3f3c845) are open on sign-off's
+  mutants bar alone: 25 of 30 of the default draw caught against 26, the five survivors
+  equivalent by the arguments in the verification notes, one of them (19, `excess_stop` not
+  reset) proved equivalent by sign-off itself in a review draw of run 26's RTL. The bar cannot be
+  met by a test, and the RTL may not change to remove a mutant; the `tool:` rows of both ECO
+  configurations hold it.
+- Release 1.1's release runs were not run again on run 27's databases; after its abstracts were
+  rebuilt, `signoff run --only rebuilt` of both its configurations passed (4 of 4 each).
 - The whole runs of release 1.2's configurations have not run, so no `tool:` row for their DRC's
   latch-up part was added; `make drc-latchup` stands in on both ECO variants (run 27).
   `make signoff` chains release 1.2's ECO after the clock ECO but has not run in one piece with
@@ -239,9 +242,11 @@ run), and the placement's checks.
 - `signoff/lvd_reduced_excess.toml` freezes against `reduced_eco` without the outline ECO's
   symbol-pin exception: against that start the symbol pins do not move, and sign-off fails an
   exception that matches no change.
-- The excess ECO repairs its own nets only, but its repair buffers (7 on each outline) serve scan
-  enable and reset nets that the new flops joined; the new flops' clocks were chosen by distance
-  and load count, not by skew.
+- Release 1.2's ECO repairs its own nets only, but its repair buffers (61 and one hold buffer on
+  each outline) serve scan enable and reset nets that the new flops joined; the new flops' clocks
+  were chosen by distance and load count, not by skew. Its antenna loop in `flow/eco_finish.tcl`
+  still runs routing rounds after a repair that found nothing (two of eight minutes each), which
+  is left so as not to change release 1.1's ECO stages.
 
 - `make signoff` with the clock ECO in its chain has run in one piece from a clean checkout
   (run 25) through the clock ECO only, and rebuilt run 23's databases there; its own checks,
