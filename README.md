@@ -201,11 +201,11 @@ The utilization targets fixed the outlines at RTL freeze; release 1.1 keeps both
 utilization fell with the cells' area (671,484 um2 against 721,291; `scripts/check_floorplan.py`). The worst setup path,
 +0.349 ns, runs from the walk's stack entry register into a stack slot's clock gate enable
 (`u_walk.stack_entry[31]` to `u_stack.g_slot[19].u_gate`), as in release 1.0. The reduced
-outline's ECO cost 0.006 ns of it. CI (`.ci/run` from a clean clone of a0fd4a5 with an empty
-HOME) passed in 921 seconds, beside run 26's sign-off runs: the model's tests, bench 16 of 16,
-coverage 3 of 3, mutants 2 of 2, the four-state and latch-up bad cases, release 1.2's patched copy
-(its model's 29 tests, bench 16 of 16, coverage 3 of 3, mutants open on the `tool:` row, four-state
-run), and the placement's checks.
+outline's ECO cost 0.006 ns of it. CI (`.ci/run` from a clean clone of 659f37c with an empty
+HOME) passed in 1,158 seconds: the model's tests, bench 16 of 16, coverage 3 of 3, mutants 2 of
+2, the four-state and latch-up bad cases, release 1.2's patched copy (its model's 29 tests, bench
+16 of 16, coverage 3 of 3, mutants open on the `tool:` row, four-state run), and the placement's
+checks.
 
 ### Open
 
