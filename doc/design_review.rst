@@ -209,8 +209,8 @@ Each row gives the test or run of release 1.2 that covers it (``runs/26_excess.r
      - The patched RTL's assertion that the flag equals the compare at every check start, in
        every bench run; setup at the slow corner on both ECO variants.
    * - E3
-     - The ECO adds the field's two flops to the ring chain (135 to 137) and the core's copies
-       and the flag to the core chains, while the scan shift check reads its expected lengths
+     - The ECO adds flops to the ring chain (135 to 188) and to the core chains (chain 2:
+       1,382 to 1,410), while the scan shift check reads its expected lengths
        from the start variant's stitching log, so it fails on correct chains.
      - serious
      - The ECO walks every chain from its scan input after stitching and writes the lengths

@@ -66,11 +66,12 @@ west arm do. Its utilization and timing are given in section "Figures".
 Release 1.2
 -----------
 
-Release 1.2 adds the excess limit (ring bits 15:14, ``excess_limit``) as an ECO on release
-1.1's routed databases of both outlines, variants ``sized_excess`` and ``reduced_excess``. The
-outline, the pins and their order, the memories and the place of every release 1.1 cell are
-unchanged, so the abstracts and pin tables equal release 1.1's but for the abstract's first
-comment line, and the chip's floorplan needs no change. The views of release 1.2 are in
+Release 1.2 adds the excess limit (ring bits 15:14, ``excess_limit``) and the crossing mends
+of :doc:`plan`, section "Configuration and counters", as an ECO on release 1.1's routed
+databases of both outlines, variants ``sized_excess`` and ``reduced_excess``. The outline, the
+pins and their order, the memories and the place of every release 1.1 cell are unchanged, so
+the abstracts and pin tables equal release 1.1's but for the abstract's first comment line, and
+the chip's floorplan needs no change. The views of release 1.2 are in
 ``views/sized_excess/`` and ``views/reduced_excess/``, built by ``make handoff
 HANDOFF_VARIANT=sized_excess`` and ``reduced_excess``. Release 1.1's views stay in
 ``views/sized/`` and ``views/reduced/``.
@@ -78,11 +79,11 @@ HANDOFF_VARIANT=sized_excess`` and ``reduced_excess``. Release 1.1's views stay 
 The chip's ring master must write bits 15:14 with the wanted code on every ``ring_update``.
 Release 1.1 documented them as read-only, and a master that writes ones there selects code 3, a
 limit of 128 metric units, under release 1.2. In this design no listed candidate reaches 128, so
-such a master sees release 1.1's decoding, but reads 3 back. Code 0 gives release 1.1's behaviour
-exactly. The field's codes and its effect are given in :doc:`interface`, section "Excess limit".
+such a master's lists end as in release 1.1, but it reads 3 back. At code 0 lists end as in
+release 1.1. The field's codes and its effect are given in :doc:`interface`, section "Excess limit".
 
-The ECO adds 11 flops to the scan chains, nine to chain 2 (1,382 to 1,391 flops) and two to chain
-4 (135 to 137), on both outlines.
+The ECO adds 81 flops to the scan chains, 28 to chain 2 (1,382 to 1,410 flops) and 53 to chain 4
+(135 to 188), on both outlines; chains 0, 1 and 3 keep 1,382 flops each.
 
 Pins
 ----

@@ -115,8 +115,8 @@ From release 1.2, ``excess_limit`` bounds how unlikely an emitted candidate may 
 is always walked and checked. When the pop for candidate *k* >= 1 finds the best remaining
 entry's score at or above the frame's limit, the list ends as on an empty stack: candidate *k*
 is not walked, candidate *k* - 1's CRC check completes and emits it if it passes, and otherwise
-candidate 0 leaves with the pass flag low and rank 0. At code 0 the block behaves exactly as
-release 1.1. At every code, ``m_axis_tuser`` and the counters keep their meaning, and a list that
+candidate 0 leaves with the pass flag low and rank 0. At code 0 a list ends as in release 1.1.
+At every code, ``m_axis_tuser`` and the counters keep their meaning, and a list that
 the limit ends before candidate *k* counts *k* candidates.
 
 =====  ==============  ============================================================

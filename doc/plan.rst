@@ -348,23 +348,31 @@ read data is captured by a register within about 100 um of the pins.
 Release 1.2
 -----------
 
-Release 1.2 adds the excess limit to release 1.1 and changes nothing else. It is made as an ECO
-on release 1.1's routed databases of both outlines, so release 1.1 stays buildable from the same
-sources. The RTL, the model, the testbench and the vectors of release 1.2 are the patch
-``eco/excess.patch`` applied to a copy (``make excess-copy``).
+Release 1.2 adds the excess limit and the crossing mends of section "Configuration and
+counters" to release 1.1. It is made as an ECO on release 1.1's routed databases of both
+outlines, so release 1.1 stays buildable from the same sources. The RTL, the model, the testbench
+and the vectors of release 1.2 are the patches ``eco/excess.patch`` and ``eco/crossing.patch``
+applied to a copy (``make excess-copy``).
 
 =======================  =======================================  ==============================
 item                     release 1.1                              release 1.2
 =======================  =======================================  ==============================
 ring bits 15:14          read-only, read 0                        ``excess_limit``, read-write,
                                                                   default 0
-held configuration       14 bits                                  16 bits, same toggle transfer
+held configuration       14 bits                                  16 bits, taken at the toggle
+                                                                  and committed three ``clk``
+                                                                  cycles later
+held snapshot            copied at the take                       taken, and copied three
+                                                                  ``ring_clk`` edges later
 list end                 last rank, pass or empty stack           also the excess limit
 new registers            none                                     ``cfg_hold[15:14]``,
                                                                   ``cfg_excess_limit``,
                                                                   ``bank_excess_limit`` (two
                                                                   banks), ``frame_excess_limit``,
-                                                                  ``excess_stop``: 11 flops
+                                                                  ``excess_stop``, ``cfg_take``,
+                                                                  ``cfg_pending``,
+                                                                  ``snapshot_take``,
+                                                                  ``snapshot_pending``: 81 flops
 cycle counts at code 0   2,061 and 6,250                          unchanged
 =======================  =======================================  ==============================
 

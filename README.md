@@ -20,19 +20,18 @@ scale (`runs/27_sized_excess.png`, `runs/27_reduced_excess.png`).
 
 **Release 1.2 (the excess limit and the crossing mends) is built and not signed off.** Ring bits
 15:14 become the read-write field `excess_limit`, and a list ends when the pop for candidate *k*
->= 1 meets a score at or above 32, 64 or 128 metric units (codes 1 to 3; code 0 is release 1.1).
-Both crossings between `clk` and `ring_clk` take the other domain's held data into registers of
-their own and commit it three edges later, only if the other domain's synchronized reset stayed
-inactive, and the held snapshot follows the counters while the ring is in reset
-(`doc/plan.rst`, "Configuration and counters"). Release 1.2 is made as one ECO on release 1.1's
-routed databases of both outlines (`flow/excess_eco.tcl` with `flow/crossing_eco.tcl`,
-`make excess-eco`): 189 cells of logic and their repair buffers, no cell of release 1.1 moved,
+>= 1 meets a score at or above 32, 64 or 128 metric units (codes 1 to 3; at code 0 a list ends
+as in release 1.1). Both crossings between `clk` and `ring_clk` take the other domain's held
+data into registers of their own and commit it three edges later, only if the other domain's
+synchronized reset stayed inactive, and the held snapshot follows the counters while the ring is
+in reset (`doc/plan.rst`, "Configuration and counters"). Release 1.2 is made as one ECO on
+release 1.1's routed databases of both outlines (`flow/excess_eco.tcl` with
+`flow/crossing_eco.tcl`, `make excess-eco`): 189 cells of logic and their repair buffers, no cell of release 1.1 moved,
 removed or resized. Its RTL, model, testbench and vectors are the patches `eco/excess.patch` and
 `eco/crossing.patch`, and release 1.1's files stay as they were. Run 27
 (`runs/27_crossing.rst`) built release 1.1's databases again from a clean clone of 6fdd00b
 through the clock ECO, whose rebuilt Liberty views and pin tables equal the committed ones, and
 made variants `sized_excess` and `reduced_excess` from them with the ECO at commit 7c00512.
-Run 26's ECO, of the excess limit alone, ran at commit edcaa7a.
 
 | figure (run 27: ECO at 7c00512, release runs at 3f3c845, `runs/27_release.txt`; open items below) | limit | `sized_excess` | `reduced_excess` |
 |---|---|---|---|
