@@ -26,8 +26,8 @@ data into registers of their own and commit it three edges later, only if the ot
 synchronized reset stayed inactive, and the held snapshot follows the counters while the ring is
 in reset (`doc/plan.rst`, "Configuration and counters"). Release 1.2 is made as one ECO on
 release 1.1's routed databases of both outlines (`flow/excess_eco.tcl` with
-`flow/crossing_eco.tcl`, `make excess-eco`): 189 cells of logic and their repair buffers, no cell of release 1.1 moved,
-removed or resized. Its RTL, model, testbench and vectors are the patches `eco/excess.patch` and
+`flow/crossing_eco.tcl`, `make excess-eco`): 189 cells of logic and their repair buffers, no cell
+of release 1.1 moved, removed or resized. Its RTL, model, testbench and vectors are the patches `eco/excess.patch` and
 `eco/crossing.patch`, and release 1.1's files stay as they were. Run 27
 (`runs/27_crossing.rst`) built release 1.1's databases again from a clean clone of 6fdd00b
 through the clock ECO, whose rebuilt Liberty views and pin tables equal the committed ones, and
@@ -200,8 +200,8 @@ The utilization targets fixed the outlines at RTL freeze; release 1.1 keeps both
 utilization fell with the cells' area (671,484 um2 against 721,291; `scripts/check_floorplan.py`). The worst setup path,
 +0.349 ns, runs from the walk's stack entry register into a stack slot's clock gate enable
 (`u_walk.stack_entry[31]` to `u_stack.g_slot[19].u_gate`), as in release 1.0. The reduced
-outline's ECO cost 0.006 ns of it. CI (`.ci/run` from a clean clone of 659f37c with an empty
-HOME) passed in 1,158 seconds: the model's tests, bench 16 of 16, coverage 3 of 3, mutants 2 of
+outline's ECO cost 0.006 ns of it. CI (`.ci/run` from a clean clone of 5305bbb with an empty
+HOME) passed in 1,235 seconds: the model's tests, bench 16 of 16, coverage 3 of 3, mutants 2 of
 2, the four-state and latch-up bad cases, release 1.2's patched copy (its model's 29 tests, bench
 16 of 16, coverage 3 of 3, mutants open on the `tool:` row, four-state run), and the placement's
 checks.
@@ -228,7 +228,10 @@ checks.
 - Release 1.2's crossing tests: in a zero-delay simulation a reset never tears a value, so only
   the two assertions in `lvd_ring.sv` show the configuration and snapshot faults, and
   `excess_reset_config`'s two settings differ in the limit code alone; its sweep meets the take
-  by the drift of the two clocks' phases rather than by placing each point. Release 1.2's
+  by the drift of the two clocks' phases rather than by placing each point. The `core_active`
+  term of `snapshot_commit` is redundant, since `snapshot_copy` is cleared while the core is in
+  reset: sign-off proved its mutant (27) equivalent in run 27's release runs. It stays in the RTL
+  and in the ECO's commit NAND. Release 1.2's
   four-state run leaves the RTL's assertions out, since Icarus has no `$past`. The mends add
   three edges to each crossing (an update's first step on the ninth `clk` edge, counters 11
   `ring_clk` cycles before a capture).
