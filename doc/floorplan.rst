@@ -157,15 +157,15 @@ the same order and at the same heights.
 Power grid
 ----------
 
-===========  ==========  =======================================================================
-layer        direction   use
-===========  ==========  =======================================================================
-Metal1       east-west   rails, 0.44 um, on every row
-Metal5       east-west   straps of 2.0 um, 30 um apart, over the landscape memories only,
-                         crossing their Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``
-TopMetal1    north-south straps of 2.2 um, VDD and VSS 2.0 um apart every 75.6 um; the block's
-                         supply pins
-===========  ==========  =======================================================================
+===========  ===========  =======================================================================
+layer        direction    use
+===========  ===========  =======================================================================
+Metal1       east-west    rails, 0.44 um, on every row
+Metal5       east-west    straps of 2.0 um, 30 um apart, over the landscape memories only,
+                          crossing their Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+TopMetal1    north-south  straps of 2.2 um, VDD and VSS 2.0 um apart every 75.6 um; the block's
+                          supply pins
+===========  ===========  =======================================================================
 
 The rails reach TopMetal1 through stacked vias where the straps cross them. Metal5 runs
 parallel to the rails, so a Metal5 strap over standard cells would connect to nothing below it
